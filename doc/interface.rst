@@ -1,0 +1,438 @@
+Finfoot-SSC interface
+=====================
+
+Finfoot-SSC is the slot-synchronization and guard-time controller of one
+optical port of a time-slotted fabric endpoint. This guide gives what you see
+at its ports and registers: the streams, the burst format on the SerDes lanes,
+the beacon format, the register map and the outcome wherever two requests can
+meet. The floorplan, clocking and budgets are in the plan (Finfoot-SSC plan).
+
+Parameters
+----------
+
+=============== ======= =====================================================
+Parameter       Default Meaning
+=============== ======= =====================================================
+``LANES``       4       Number of TX and RX lane pairs, 2 to 4.
+``SCAN_CHAINS`` 12      Number of scan chains. Set from the flop count.
+=============== ======= =====================================================
+
+Lane buses are packed vectors. Lane ``i`` uses bits ``[64*i+63:64*i]`` of a
+data bus, ``[10*i+9:10*i]`` of a peer bus and bit ``i`` of a one-bit-per-lane
+signal.
+
+Ports
+-----
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+=============== === ======= ========================================================
+Port            Dir Edge    Description
+=============== === ======= ========================================================
+``core_clk``    in  north   Core clock, 1.40625 GHz (711.111 ps), from the PLL.
+``core_rst_n``  in  west    Core reset, active low, asynchronous assertion.
+``bcn_clk``     in  west    Beacon clock, 312.5 MHz, from the timing channel CDR.
+``bcn_rst_n``   in  west    Beacon reset, active low, asynchronous assertion.
+``apb_pclk``    in  west    APB clock, 100 MHz.
+``apb_presetn`` in  west    APB reset, active low, asynchronous assertion.
+=============== === ======= ========================================================
+
+The three clocks are asynchronous to each other.
+
+Host streams (north edge, ``core_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== === ============= ==============================================
+Port                Dir Width         Description
+=================== === ============= ==============================================
+``host_tx_data``    in  64 x LANES    Payload word of the burst to send.
+``host_tx_peer``    in  10 x LANES    Destination peer, read with the first word.
+``host_tx_last``    in  LANES         Last word of the burst.
+``host_tx_valid``   in  LANES         Word valid.
+``host_tx_ready``   out LANES         Lane takes a word.
+``host_rx_data``    out 64 x LANES    Payload word of a received burst.
+``host_rx_peer``    out 10 x LANES    Source peer of the burst, held for every word.
+``host_rx_last``    out LANES         Last word of the burst.
+``host_rx_valid``   out LANES         Word valid.
+``host_rx_ready``   in  LANES         Host takes a word.
+=================== === ============= ==============================================
+
+SerDes streams (south edge, ``core_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== === ============= ==============================================
+Port                Dir Width         Description
+=================== === ============= ==============================================
+``sd_tx_data``      out 64 x LANES    Line word, bit 0 first on the line.
+``sd_tx_valid``     out LANES         Word carries burst bits.
+``sd_tx_ready``     in  LANES         SerDes takes the word.
+``sd_rx_data``      in  64 x LANES    Line word, bit 0 first on the line.
+``sd_rx_valid``     in  LANES         SerDes offers a word.
+``sd_rx_ready``     out LANES         Lane takes the word.
+=================== === ============= ==============================================
+
+Beacon (west edge, ``bcn_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== === ===== =========================================
+Port            Dir Width Description
+=============== === ===== =========================================
+``bcn_data``    in  32    Beacon word.
+``bcn_valid``   in  1     Word valid.
+=============== === ===== =========================================
+
+Configuration (west edge, ``apb_pclk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+APB3 slave: ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr[15:0]``, ``apb_pwdata[31:0]`` in, and ``apb_prdata[31:0]``,
+``apb_pready``, ``apb_pslverr`` out. Addresses are byte addresses of 32-bit
+registers, and ``apb_paddr[1:0]`` is ignored.
+
+Time of day (west edge, ``core_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== === ===== ================================================
+Port                  Dir Width Description
+===================== === ===== ================================================
+``tod_time``          out 64    Time of day in core cycles.
+``tod_slot_strobe``   out 1     High for one cycle at cycle 0 of every slot.
+``tod_locked``        out 1     The servo is locked to the beacons.
+===================== === ===== ================================================
+
+Test (west edge)
+~~~~~~~~~~~~~~~~
+
+=============== === ============ ==================================================
+Port            Dir Width        Description
+=============== === ============ ==================================================
+``test_mode``   in  1            Holds every clock gate open and bypasses the reset
+                                 synchronizers. Tie low in functional mode.
+``scan_en``     in  1            Scan shift enable. Tie low in functional mode.
+``scan_in``     in  SCAN_CHAINS  Scan chain inputs.
+``scan_out``    out SCAN_CHAINS  Scan chain outputs. Low in the RTL, where the
+                                 chains are not yet stitched.
+=============== === ============ ==================================================
+
+Stream handshakes
+~~~~~~~~~~~~~~~~~
+
+Every stream follows the valid and ready rule: a word moves at a rising edge of
+``core_clk`` where both are high. Valid never waits for ready. While a domain's
+reset input is low, every ready and valid output of that domain is low in the
+same cycle, so no port accepts a transfer.
+
+Slot grid
+---------
+
+Every endpoint of the fabric transmits into a grid of 256-cycle slots. The
+block counts the grid in a 64-bit grid time whose low 8 bits are the cycle in
+the slot (the slot cycle) and whose upper bits are the slot number. The grid
+time follows ``tod_time`` (see Time of day). A slot schedule has 64 slots,
+and slot ``n`` uses calendar entry ``n mod 64``.
+
+A word is *at slot cycle c* on a SerDes port when it is on the port during
+cycle ``c``, that is, after the edge that starts cycle ``c`` of the grid and
+before the next. Bit ``b`` of the word at slot cycle ``c`` has stream position
+``64*c + b`` in that slot.
+
+Burst format
+~~~~~~~~~~~~
+
+A burst is a sequence of 64-bit words. The lengths come from the FRAME
+register.
+
+============= ================ ===============================================
+Part          Words (default)  Content
+============= ================ ===============================================
+guard         ``G`` (16)       No burst bits. ``sd_tx_valid`` low.
+lock idle     ``L`` (4)        ``64'hAAAA_AAAA_AAAA_AAAA``, for CDR lock.
+preamble      ``P`` (1)        ``64'h0F21_DDB6_6CAD_4A26``, repeated P times.
+header 0      1                See below.
+header 1      1                Launch grid time, 64 bits.
+payload       ``N`` (1 to 227) The host's words, in order.
+CRC           1                ``{32'h0, CRC-32}`` over header 0, header 1
+                               and the payload.
+spill         1                The aligner's last partial word.
+reserve       ``R`` (4)        Unused. Absorbs a slot shortened by a correction.
+============= ================ ===============================================
+
+At the defaults, ``G + L + P + 2 + 1 + 1 + R`` is 29 words, so a slot carries
+up to 227 payload words. You must keep
+``G + L + P + 4 + R + PAYLOAD_MAX`` at or below 256 when you change FRAME or
+SERVO.CLAMP, and ``L`` at 1 or more.
+
+Header 0:
+
+======== ================================================================
+Bits     Field
+======== ================================================================
+[9:0]    Source peer (CONTROL.OWN_PEER of the sender).
+[19:10]  Destination peer.
+[27:20]  Payload length ``N`` in words, 1 to PAYLOAD_MAX.
+[31:28]  Zero.
+[47:32]  Applied advance ``s`` in bits, signed.
+[63:48]  Returned skew: the sender's measured skew *from* the destination,
+         in bits, signed.
+======== ================================================================
+
+Header 1 holds the launch grid time: the sender's grid time of slot cycle
+``G + L`` of its TX slot, where the preamble would start with no advance.
+
+The CRC-32 is that of IEEE 802.3 (polynomial ``04C11DB7``, reflected, initial
+value and final XOR ``FFFFFFFF``), taken over the bytes of each word from byte
+0 (bits [7:0]) to byte 7, so its check value over the ASCII bytes
+``123456789`` is ``CBF43926``.
+
+TX: skew and advance
+~~~~~~~~~~~~~~~~~~~~
+
+Each burst leaves ``s`` bits early, where ``s`` is the advance to its
+destination from the peer table, clamped to ``0 .. 64*G``. A clamp
+increments TX_ERRORS.SKEW_CLAMPS. With ``n = ceil(s/64)``, the framer shrinks
+the guard to ``G - n`` words, and the aligner delays the burst by
+``64*n - s`` bits. The first preamble bit is then at stream position
+``64*(G+L) - s``. Delay bits ahead of the first lock-idle bit and after the
+CRC are zero. ``sd_tx_valid`` is high on every word that carries a burst bit
+(lock idle to CRC, plus the spill word when the delay is not zero), and
+``sd_tx_data`` is zero while it is low.
+
+RX: arrival offset and stored values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An RX lane searches its input for the preamble at every bit offset, from slot
+cycle 0 of an RX slot (or from the end of the previous burst, if later) up to
+slot cycle ``2*G + L + 2``. Words that the SerDes offers with
+``sd_rx_valid`` low count as zero words. The preamble that starts at stream
+position ``p`` has the arrival offset ``a = p - 64*(G+L)`` bits. From the
+first preamble word, the lane counts ``P`` preamble words, the two header
+words, ``N`` payload words and the CRC word.
+
+After a good CRC-32, for a burst whose destination is OWN_PEER, the lane
+writes the source's table entry:
+
+- the measured skew ``a + s`` (``s`` from header 0), clamped to ``0 .. 64*G``,
+  with a clamp counted in RX_STATUS.SKEW_CLAMPS;
+- the advance to the source, which is header 0's returned skew, as sent;
+- the link latency, the local grid time of the slot cycle that holds the
+  first preamble bit less header 1.
+
+The lane writes the entry only if ``tod_locked`` was high from the slot
+cycle where the preamble was found to the CRC check; otherwise the entry keeps
+its old value. A burst with a bad CRC-32, a payload length of 0 or above
+PAYLOAD_MAX, or another destination is discarded whole, its buffer is freed,
+and RX_ERRORS.CRC_ERRORS (or RX_STATUS.MISADDRESSED) counts it. No word of it
+reaches the host.
+
+Because the sender's header returns the skew that it measured from you, and
+you store it as your advance to that sender, both directions of a link settle
+after one exchange each way, even when the two fibres differ.
+
+TX lane framer
+--------------
+
+The host writes a burst into a free buffer of the lane: the first word with
+``host_tx_peer``, and ``host_tx_last`` on the last. A burst has 1 to
+PAYLOAD_MAX words. If the host offers a word after PAYLOAD_MAX words without
+``host_tx_last``, the lane takes the word at PAYLOAD_MAX as the last, counts
+TX_STATUS.OVERLENGTH, and the next word starts a new burst to the peer on
+``host_tx_peer`` with it. ``host_tx_ready`` is high while the lane is open
+and a buffer can take a word.
+
+At slot cycle 0 of slot ``k``, if the calendar has a TX burst in slot
+``k+1``, ``tod_locked`` is high and a buffer holds a burst whose first word
+is written, the lane takes the oldest such burst for slot ``k+1`` and reads
+its destination's table entry. If that burst is complete at slot cycle 248
+of slot ``k``, it is sent in slot ``k+1``; otherwise slot ``k+1`` carries
+nothing and the burst waits for the next TX slot. Bursts leave in the order in
+which the host wrote them. The buffer is freed after its last payload word is
+read.
+
+``sd_tx_ready`` must be high on every word with ``sd_tx_valid``. If it is low
+on such a word, the lane aborts the burst: ``sd_tx_valid`` stays low to the
+end of the slot, the buffer is freed, and TX_ERRORS.ABORTS counts it.
+
+RX lane
+-------
+
+``sd_rx_ready`` is high while the lane is open. The lane takes a burst into a
+free buffer. If both buffers are in use when a preamble is found, it drops the
+whole burst and counts RX_ERRORS.DROPPED. A burst with a good CRC-32 is
+released to the host. Released bursts are read out on ``host_rx_*`` in the
+order of arrival, one at a time, each with the source peer on
+``host_rx_peer`` and ``host_rx_last`` on its last word. The host may hold
+``host_rx_ready`` low for any time.
+
+Clock gates
+-----------
+
+Each lane's TX and RX share one regional clock gate. It is open in slot
+``k`` if the lane's calendar has a TX or RX burst in slot ``k``, ``k+1`` or
+``k+2``, if a TX buffer holds an unsent or partly written burst, if an RX
+buffer holds words that the host has not taken, if ``host_tx_valid`` is high
+while a TX buffer is free, or while the core reset is active. Before the gate
+closes, the lane lowers ``host_tx_ready``, ``host_rx_valid``,
+``sd_tx_valid`` and ``sd_rx_ready``. While the gate is closed these outputs
+stay low, and words offered on ``sd_rx_valid`` are not taken and are counted
+in RX_STATUS.GATED_WORDS. The outputs rise again no earlier than the second
+edge after the gate reopens.
+
+The tables-and-servo gate is open while any lane gate is open, from the
+beacon's sync word until the servo has applied its correction, while an APB
+access to the tables is pending, while the tables are cleared, and while the
+core reset is active.
+
+Beacons, time of day and servo
+------------------------------
+
+Beacon format
+~~~~~~~~~~~~~
+
+A beacon is four words with ``bcn_valid`` high. Words with ``bcn_valid`` low
+between them are skipped.
+
+==== =================================================================
+Word Content
+==== =================================================================
+0    Sync word ``32'hB5C3_A6F1``.
+1    Timestamp ``T[63:32]``.
+2    Timestamp ``T[31:0]``.
+3    ``[31:16]`` slot number, which must equal ``T[23:8]``;
+     ``[15:0]`` CRC-16 over words 1, 2 and word 3's bits [31:16].
+==== =================================================================
+
+The CRC-16 is CRC-16/CCITT-FALSE (polynomial ``1021``, initial value
+``FFFF``, not reflected, no final XOR) over the ten bytes from the most
+significant byte of word 1 down to the low byte of the slot number. Its check
+value over ``123456789`` is ``29B1``.
+
+While no beacon is in progress, the receiver waits for a valid word equal to
+the sync word and ignores every other word. A beacon with a bad CRC-16 or a
+slot number that does not match is dropped and counted in
+BEACON_ERRORS.BAD. A good beacon is held and passed to the core. A good
+beacon that completes while the previous one is still held is dropped and
+counted in BEACON_ERRORS.OVERRUNS.
+
+Time of day
+~~~~~~~~~~~
+
+``tod_time`` counts core cycles and moves by one each cycle. A correction
+``c`` from the servo makes ``tod_time`` move by ``1 + c`` in one cycle.
+
+The grid time follows ``tod_time`` in steps taken at slot cycle 247, so no
+slot event is skipped or repeated. Each slot, while ``tod_locked`` is high,
+the grid takes at most SERVO.CLAMP cycles of the difference, and the rest in
+later slots; the slot is longer or shorter by the step. While
+``tod_locked`` is low, it takes the whole difference at once. Slot events
+(``tod_slot_strobe``, calendars, buffer swaps, the TX pipeline start at slot
+cycle 248 and the RX search) follow the grid time, not ``tod_time``.
+
+Servo
+~~~~~
+
+When a beacon's record leaves the crossing, the servo samples the value that
+``tod_time`` shows in that cycle (``t``) and forms the phase error
+``e = T + LATENCY_COMP - t``.
+
+- While unlocked, the correction is ``e`` and the integral is cleared.
+- While locked, the integral ``I`` (signed 32-bit, saturating) becomes
+  ``I + e``, and the correction is ``(e >>> KP) + (I >>> KI)`` (the second
+  term only if SERVO.I_ENABLE is 1), clamped to ``+-CLAMP``.
+
+The block becomes locked after LOCK.COUNT beacons in a row with ``|e|`` at or
+below LOCK.ENTER, and unlocked on a beacon with ``|e|`` above LOCK.EXIT. The
+first beacon after a core reset always sets the time (``|e|`` is taken as
+above LOCK.ENTER unless it is 0). From the capture cycle to the first cycle in
+which ``tod_time`` shows the corrected value, at most 10 core cycles pass.
+SERVO_ERROR holds the last ``e``, saturated to 32 bits.
+
+Peer tables
+-----------
+
+Each of the 1,024 peers has two 32-bit entries, held in eight 256x32 macros,
+banked by ``peer[9:8]``.
+
+====== ====================================================================
+Entry  Content
+====== ====================================================================
+PHASE  ``[15:0]`` skew measured from the peer, ``[31:16]`` advance to the
+       peer, both in bits and signed.
+LATENCY Link latency from the peer, in core cycles, signed.
+====== ====================================================================
+
+After a core reset the block clears every entry to zero, which takes 256
+cycles. STATUS.TABLES_READY is low meanwhile, and table accesses wait.
+
+Each bank serves one request a cycle, chosen by a round-robin arbiter among
+the TX reads of every lane, the RX writes of every lane and the APB access.
+Every request is granted within ``2*LANES + 1`` cycles once the tables are
+ready, and an APB access to the tables completes within 16 core cycles of
+reaching the core. Requests to one entry in one cycle are served one after the
+other in the arbiter's order, which is free. Each completes as if alone in
+that order: a read returns the whole old or the whole new entry, and of two
+writes one is kept whole. PHASE and LATENCY of one peer are written together
+by an RX lane.
+
+Registers
+---------
+
+APB accesses cross into the core, so each takes several APB cycles. An access
+while the core is in reset ends with ``apb_pslverr`` high and reads zero. An
+access to an address outside the map also ends with ``apb_pslverr``. Writes
+to read-only registers are ignored. A reset of the APB domain alone loses only
+the access in flight; a write in flight may or may not take effect. Counters
+are 16 bits, saturate, and are cleared by the core reset only.
+
+=========================== ====== ===== ==========================================
+Address                     Name   Access Fields (reset value)
+=========================== ====== ===== ==========================================
+``0x0000``                  ID            RO ``[31:16]`` ``16'h55C5``, ``[15:8]`` LANES,
+                                          ``[7:0]`` ``8'h01``
+``0x0004``                  CONTROL       RW ``[9:0]`` OWN_PEER (0)
+``0x0008``                  FRAME         RW ``[7:0]`` G (16), ``[15:8]`` L (4),
+                                          ``[19:16]`` P (1), ``[31:24]``
+                                          PAYLOAD_MAX (227)
+``0x000C``                  SERVO         RW ``[4:0]`` KP (1), ``[12:8]`` KI (6),
+                                          ``[15]`` I_ENABLE (1), ``[23:16]``
+                                          CLAMP (4)
+``0x0010``                  LOCK          RW ``[7:0]`` ENTER (2), ``[15:8]`` EXIT (32),
+                                          ``[19:16]`` COUNT (4)
+``0x0014``                  LATENCY_COMP  RW ``[31:0]`` signed cycles (0)
+``0x0018``                  STATUS        RO ``[0]`` locked, ``[1]`` TABLES_READY,
+                                          ``[11:8]`` lane gate open
+``0x001C``                  BEACON_ERRORS RO ``[15:0]`` BAD, ``[31:16]`` OVERRUNS
+``0x0020``                  SERVO_ERROR   RO ``[31:0]`` last phase error ``e``
+``0x0040 + 0x10*i``         RX_ERRORS     RO ``[15:0]`` CRC_ERRORS, ``[31:16]`` DROPPED
+``0x0044 + 0x10*i``         RX_STATUS     RO ``[15:0]`` GATED_WORDS, ``[23:16]``
+                                          SKEW_CLAMPS, ``[31:24]`` MISADDRESSED
+``0x0048 + 0x10*i``         TX_ERRORS     RO ``[15:0]`` ABORTS, ``[31:16]`` SKEW_CLAMPS
+``0x004C + 0x10*i``         TX_STATUS     RO ``[15:0]`` SENT, ``[31:16]`` OVERLENGTH
+``0x1000 + 0x100*i + 4*k``  CALENDAR      RW ``[0]`` TX, ``[1]`` RX in schedule slot
+                                          ``k`` of lane ``i`` (0)
+``0x8000 + 8*p``            PHASE         RW peer ``p``'s PHASE entry
+``0x8004 + 8*p``            LATENCY       RW peer ``p``'s LATENCY entry
+=========================== ====== ===== ==========================================
+
+The 8-bit fields RX_STATUS.SKEW_CLAMPS and MISADDRESSED saturate at 255.
+
+Resets
+------
+
+Each reset clears its own domain alone.
+
+=============== ============================== =====================================
+Reset           Minimum length                 What it clears
+=============== ============================== =====================================
+``core_rst_n``  48 ``core_clk`` cycles         Every core register: ToD, servo, lock,
+                (34.1 ns, over three APB       grid, calendars, gate control, lanes,
+                cycles)                        buffers' state, registers and counters.
+                                               The tables are cleared after it ends.
+``bcn_rst_n``   4 ``bcn_clk`` cycles           The beacon receiver and its held record.
+``apb_presetn`` 4 ``apb_pclk`` cycles          The APB bridge and the access in flight.
+=============== ============================== =====================================
+
+A core reset ends every burst in flight, on both sides, and the host must
+offer its burst again. A beacon reset drops the beacon being received and the
+held one; the core takes no record from it. An APB access in the first cycle
+after any reset ends completes normally.

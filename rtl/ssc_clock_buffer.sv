@@ -1,0 +1,14 @@
+// Ungated branch stage
+
+module ssc_clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  // Match the regional gates' insertion delay on the ungated branch
+  BUFx4_ASAP7_75t_R u_buf (
+    .A (clk_in),
+    .Y (clk_out)
+  );
+
+endmodule
