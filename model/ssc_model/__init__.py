@@ -1,0 +1,1 @@
+# Finfoot-SSC reference model
