@@ -353,13 +353,13 @@ Peer tables
 Each of the 1,024 peers has two 32-bit entries, held in eight 256x32 macros,
 banked by ``peer[9:8]``.
 
-====== ====================================================================
-Entry  Content
-====== ====================================================================
-PHASE  ``[15:0]`` skew measured from the peer, ``[31:16]`` advance to the
-       peer, both in bits and signed.
+======= ====================================================================
+Entry   Content
+======= ====================================================================
+PHASE   ``[15:0]`` skew measured from the peer, ``[31:16]`` advance to the
+        peer, both in bits and signed.
 LATENCY Link latency from the peer, in core cycles, signed.
-====== ====================================================================
+======= ====================================================================
 
 After a core reset the block clears every entry to zero, which takes 256
 cycles. STATUS.TABLES_READY is low meanwhile, and table accesses wait.
@@ -384,35 +384,35 @@ to read-only registers are ignored. A reset of the APB domain alone loses only
 the access in flight; a write in flight may or may not take effect. Counters
 are 16 bits, saturate, and are cleared by the core reset only.
 
-=========================== ====== ===== ==========================================
-Address                     Name   Access Fields (reset value)
-=========================== ====== ===== ==========================================
-``0x0000``                  ID            RO ``[31:16]`` ``16'h55C5``, ``[15:8]`` LANES,
-                                          ``[7:0]`` ``8'h01``
-``0x0004``                  CONTROL       RW ``[9:0]`` OWN_PEER (0)
-``0x0008``                  FRAME         RW ``[7:0]`` G (16), ``[15:8]`` L (4),
-                                          ``[19:16]`` P (1), ``[31:24]``
-                                          PAYLOAD_MAX (227)
-``0x000C``                  SERVO         RW ``[4:0]`` KP (1), ``[12:8]`` KI (6),
-                                          ``[15]`` I_ENABLE (1), ``[23:16]``
-                                          CLAMP (4)
-``0x0010``                  LOCK          RW ``[7:0]`` ENTER (2), ``[15:8]`` EXIT (32),
-                                          ``[19:16]`` COUNT (4)
-``0x0014``                  LATENCY_COMP  RW ``[31:0]`` signed cycles (0)
-``0x0018``                  STATUS        RO ``[0]`` locked, ``[1]`` TABLES_READY,
-                                          ``[11:8]`` lane gate open
-``0x001C``                  BEACON_ERRORS RO ``[15:0]`` BAD, ``[31:16]`` OVERRUNS
-``0x0020``                  SERVO_ERROR   RO ``[31:0]`` last phase error ``e``
-``0x0040 + 0x10*i``         RX_ERRORS     RO ``[15:0]`` CRC_ERRORS, ``[31:16]`` DROPPED
-``0x0044 + 0x10*i``         RX_STATUS     RO ``[15:0]`` GATED_WORDS, ``[23:16]``
-                                          SKEW_CLAMPS, ``[31:24]`` MISADDRESSED
-``0x0048 + 0x10*i``         TX_ERRORS     RO ``[15:0]`` ABORTS, ``[31:16]`` SKEW_CLAMPS
-``0x004C + 0x10*i``         TX_STATUS     RO ``[15:0]`` SENT, ``[31:16]`` OVERLENGTH
-``0x1000 + 0x100*i + 4*k``  CALENDAR      RW ``[0]`` TX, ``[1]`` RX in schedule slot
-                                          ``k`` of lane ``i`` (0)
-``0x8000 + 8*p``            PHASE         RW peer ``p``'s PHASE entry
-``0x8004 + 8*p``            LATENCY       RW peer ``p``'s LATENCY entry
-=========================== ====== ===== ==========================================
+=========================== ============= ====== ===========================================
+Address                     Name          Access Fields (reset value)
+=========================== ============= ====== ===========================================
+``0x0000``                  ID            RO     ``[31:16]`` ``16'h55C5``, ``[15:8]`` LANES,
+                                                 ``[7:0]`` ``8'h01``
+``0x0004``                  CONTROL       RW     ``[9:0]`` OWN_PEER (0)
+``0x0008``                  FRAME         RW     ``[7:0]`` G (16), ``[15:8]`` L (4),
+                                                 ``[19:16]`` P (1), ``[31:24]``
+                                                 PAYLOAD_MAX (227)
+``0x000C``                  SERVO         RW     ``[4:0]`` KP (1), ``[12:8]`` KI (6),
+                                                 ``[15]`` I_ENABLE (1), ``[23:16]``
+                                                 CLAMP (4)
+``0x0010``                  LOCK          RW     ``[7:0]`` ENTER (2), ``[15:8]`` EXIT (32),
+                                                 ``[19:16]`` COUNT (4)
+``0x0014``                  LATENCY_COMP  RW     ``[31:0]`` signed cycles (0)
+``0x0018``                  STATUS        RO     ``[0]`` locked, ``[1]`` TABLES_READY,
+                                                 ``[11:8]`` lane gate open
+``0x001C``                  BEACON_ERRORS RO     ``[15:0]`` BAD, ``[31:16]`` OVERRUNS
+``0x0020``                  SERVO_ERROR   RO     ``[31:0]`` last phase error ``e``
+``0x0040 + 0x10*i``         RX_ERRORS     RO     ``[15:0]`` CRC_ERRORS, ``[31:16]`` DROPPED
+``0x0044 + 0x10*i``         RX_STATUS     RO     ``[15:0]`` GATED_WORDS, ``[23:16]``
+                                                 SKEW_CLAMPS, ``[31:24]`` MISADDRESSED
+``0x0048 + 0x10*i``         TX_ERRORS     RO     ``[15:0]`` ABORTS, ``[31:16]`` SKEW_CLAMPS
+``0x004C + 0x10*i``         TX_STATUS     RO     ``[15:0]`` SENT, ``[31:16]`` OVERLENGTH
+``0x1000 + 0x100*i + 4*k``  CALENDAR      RW     ``[0]`` TX, ``[1]`` RX in schedule slot
+                                                 ``k`` of lane ``i`` (0)
+``0x8000 + 8*p``            PHASE         RW     peer ``p``'s PHASE entry
+``0x8004 + 8*p``            LATENCY       RW     peer ``p``'s LATENCY entry
+=========================== ============= ====== ===========================================
 
 The 8-bit fields RX_STATUS.SKEW_CLAMPS and MISADDRESSED saturate at 255.
 

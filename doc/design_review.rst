@@ -1,0 +1,213 @@
+Finfoot-SSC design review
+=========================
+
+Before design work began, the plan was reviewed by reviewers who had no part
+in it and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults that they could show. The plan was
+then fixed. A second review of the fixed plan found five more cases, all of
+which held, and their fixes are part of the Finfoot-SSC interface. Later work
+that changes the architecture gets the same review.
+
+Each row gives the failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Testbench runs are named by their
+arguments (``+test=...``). The results of the runs are kept with the runs, not
+here.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The TX split of a skew ``s`` into floor(s/64) guard words and s mod 64
+       bits of delay moved the burst the wrong way. With ``s`` = 100 the burst
+       left 28 bits early, and with ``s`` = 63 it left 63 bits late.
+     - high
+     - The guard shrinks by ``n = ceil(s/64)`` words and the aligner delays by
+       ``64n - s`` bits, so the burst leaves exactly ``s`` bits early.
+     - ``+test=skew_sweep``: TX into RX through a delay line, every bit part
+       0 to 63 and several word parts
+   * - R2
+     - The stored phase included the sender's own advance. Over a 200-bit
+       path both ends stored 200, both advanced by it and then measured 0, so
+       the entries flipped every exchange or stuck at (200, 0).
+     - high
+     - The header carries the advance that the sender applied, and the RX
+       adds it to the measured offset, which gives the path's own skew. S1
+       below refines this fix.
+     - ``+test=skew_sweep`` in both directions; the model's two-endpoint test
+   * - R3
+     - The header had no payload length. The RX could not find the CRC of a
+       short burst among the idle words, nor place ``host_rx_last``.
+     - high
+     - Header 0 carries the payload length under the CRC, and the RX checks
+       the CRC after the header and that many words.
+     - ``+test=burst_lengths``: 1, 100 and PAYLOAD_MAX words
+   * - R4
+     - A lane's ready and valid port registers were in its gated region and
+       froze at 1 when the gate closed. A host burst offered just after the
+       close completed every handshake and was lost, and ``sd_tx_valid``
+       stayed high outside the slot.
+     - high
+     - Before the enable falls, the lane lowers ``host_tx_ready``,
+       ``host_rx_valid``, ``sd_tx_valid`` and ``sd_rx_ready`` and reports
+       idle. ``host_tx_valid`` with a free buffer opens the gate, and words
+       offered to a gated lane are counted.
+     - ``+test=gating``: ``host_tx_valid`` held across the close, the next
+       burst starting at every cycle from 4 before to 4 after the close
+       decision, ``sd_rx_valid`` while gated
+   * - R5
+     - The ungated branch had no stage to match the ICG, so the ``tod_*``
+       registers were clocked about 80 ps ahead of the lane registers, over
+       the 60 ps skew limit, and the port registers spread beyond sign-off's
+       window.
+     - high
+     - A buffer stage matched to the ICG at the ungated tap (a tied-on ICG
+       would leave its registers untimed), and every local tree built to one
+       window, 345 +- 25 ps at SS.
+     - Own clock report of insertion and skew per region at every flop and
+       macro clock pin, from the routed database; sign-off's clock check of
+       the port registers' spread
+   * - R6
+     - The eight 256x32 macros in one column of mirrored pairs need 168 um,
+       more than the die's height of about 150 to 165 um.
+     - high
+     - A 2 x 2 array of mirrored pairs, about 84 um tall and 45 um wide, in
+       line with the lanes' middle band.
+     - Floorplan script's macro placement; floorplan check
+   * - R7
+     - A time-of-day correction applied at any cycle of the slot repeated or
+       skipped slot events. A correction of -2 at cycle 1 gave two strobes,
+       +1 at cycle 247 skipped the TX start at cycle 248, and RX words placed
+       by grid position moved in mid-burst.
+     - medium
+     - ``tod_time`` takes the correction at once, but the slot grid takes it
+       only at one fixed slot cycle, so every slot event fires once per slot.
+       Lanes count words from the burst's start or the preamble.
+     - ``+test=tod_corrections``: all lanes busy, corrections of +-1 and
+       +-CLAMP at every cycle of the slot
+   * - R8
+     - A negative skew grew the guard and pushed a full burst past cycle 255,
+       and a skew beyond the guard needed a start before the pipeline could
+       begin.
+     - medium
+     - The skew is held to 0 to 64 x G, out-of-range entries are clamped and
+       counted, and the defaults leave room for the aligner's spill word.
+     - ``+test=skew_sweep``: back-to-back TX slots with skews -1, 0, the
+       largest and one past it
+   * - R9
+     - With only a synchronous reset, a ready or valid output let one transfer
+       through at the first edge after the reset input fell, and up to three
+       behind a closed gate.
+     - medium
+     - Each ready and valid output is ANDed after its port register with the
+       domain's asynchronously asserted synchronized reset.
+     - ``+test=reset_each`` with an assertion on any handshake while a reset
+       input is low; ``+test=reset_all +seed=1``; ``+test=crossing_resets``
+   * - R10
+     - The gate opened in slot ``s`` for a burst in ``s+1``, which left only
+       246 to 248 gated edges before the first buffer read, short of a full
+       slot.
+     - medium
+     - The gate looks two slots ahead and opens for a burst in ``s``,
+       ``s+1`` or ``s+2``.
+     - ``+test=gating``: gated edges from reopening to the first TX buffer
+       read, at least 256
+   * - R11
+     - The ports had one ``scan_in`` and one ``scan_out``, while at least
+       seven chains are needed for 4,350 or more core flops in chains of at
+       most 1,000 within one domain, plus the beacon and APB domains.
+     - medium
+     - ``scan_in`` and ``scan_out`` are SCAN_CHAINS bits wide, set from the
+       flop count.
+     - Scan shift simulation through every chain; scan check of chain count,
+       length and one clock a chain
+   * - R12
+     - Utilization sized at placement lands at 63 to 68% after tree, hold and
+       repair buffers, and sign-off's figure divides by the whole core,
+       keep-out included.
+     - medium
+     - Utilization is measured on the routed database over the core less the
+       keep-out by the project's own script, and the outline comes from a
+       trial route.
+     - Own utilization script on the placed and routed databases, with
+       sign-off's figure beside it
+   * - R13
+     - The servo latency goal read only the workload run, so an 11-cycle
+       beacon in another run would pass.
+     - medium
+     - The goal holds the worst beacon over every run.
+     - Every run that sees a beacon prints ``FIGURE servo_latency_cycles``
+   * - R14
+     - The specification's cell ceiling of 160,000 lets the design grow well
+       past the roughly 110,000 cells that sign-off can run on the build
+       machine.
+     - medium
+     - None. The ceiling is twice the estimate because synthesis settings
+       alone move the count by half. LANES is set from the first synthesis to
+       come nearest 80,000, which keeps the design inside sign-off's capacity.
+     - Cell count of the first synthesis in the runs table
+   * - R15
+     - The specification's limits set no goal on clock latency or skew.
+     - medium
+     - None. Sign-off's figures count registers only and leave out the macro
+       clock pins, which share the latency target, so the project's own
+       report measures every flop and macro clock pin.
+     - Own clock report from the routed database
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The tables stored the skew measured from a peer, but TX used it as the
+       skew to that peer. Over fibres of different length in the two
+       directions, or with a grid offset between the endpoints, the two
+       differ, and the entries never settled.
+     - high
+     - PHASE holds the skew measured from the peer and the advance to the
+       peer apart. Header 0 returns the measured skew, and the receiver stores
+       it as its advance to the sender.
+     - ``+test=skew_sweep``; the model's two-endpoint test
+   * - S2
+     - A locked correction could shorten a slot so that a full burst with
+       ``s`` = 0 overlapped the next slot's burst with ``s`` = 64 x G.
+     - high
+     - A reserve of 4 words at the slot's end, and the locked correction
+       taken per slot clamped to it.
+     - ``+test=tod_corrections``; the model's test
+   * - S3
+     - RX lanes overwrote good table entries while the time of day was
+       unlocked, with offsets measured against a wrong grid.
+     - medium
+     - An RX lane writes an entry only if ``tod_locked`` was high from the
+       preamble to the CRC check.
+     - ``+test=beacon_errors``
+   * - S4
+     - Backpressure on the slot-timed SerDes streams had no defined outcome.
+     - medium
+     - ``sd_rx_ready`` stays high while a lane is open, and a whole burst
+       with no free buffer is dropped and counted. ``sd_tx_ready`` must be
+       high through a burst, or the burst is aborted and counted.
+     - ``+test=backpressure``
+   * - S5
+     - A burst with a bad CRC-32 could reach the host.
+     - high
+     - A buffer is released to the host only after a good CRC-32, and is
+       otherwise discarded and counted.
+     - ``+test=backpressure``

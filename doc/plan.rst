@@ -1,0 +1,452 @@
+Finfoot-SSC plan
+================
+
+Finfoot-SSC recovers the fabric's 256-cycle slot grid from timestamp beacons,
+keeps the phase and link latency of 1,024 peers, and frames each lane's burst
+so that it lands inside its slot at the destination. One block serves one
+optical port, and the endpoint carries two. You build it flat on ASAP7 as the
+single level ``finfoot_ssc``, with four lanes, 24 SRAM macros and about 80,000
+instances, on a planned clock trunk with five regional gates. What the ports
+and registers do is given in the Finfoot-SSC interface.
+
+Clocks, modes and corners
+-------------------------
+
+============ ===================================== ======================== ==================================
+Clock        Pin                                   Period                   Source
+============ ===================================== ======================== ==================================
+``core_clk`` north edge, just west of the keep-out 711.111 ps (1.40625 GHz) chip PLL, line rate over 64
+``bcn_clk``  west edge                             3.2 ns (312.5 MHz)       timing-channel CDR, asynchronous
+``apb_pclk`` west edge                             10 ns (100 MHz)          configuration bus, asynchronous
+============ ===================================== ======================== ==================================
+
+The core clock is exactly 4.5 times the beacon clock, and both are
+frequency-locked in the system, but their phase is unknown. The beacon
+crossing is therefore designed and constrained as asynchronous.
+
+There are two modes. In ``func`` the clocks run as above and are timed as
+asynchronous to each other. In ``scan`` (scan shift) every clock port carries
+the 100 MHz tester clock, ``test_mode`` and ``scan_en`` are held at 1, and
+every regional gate is held open through its test enable.
+
+====== ============== ========================
+Corner Conditions     Used for
+====== ============== ========================
+SS     0.63 V, 100 C  setup and hold
+FF     0.77 V, 0 C    hold
+TT     0.70 V, 25 C   power and static IR drop
+====== ============== ========================
+
+Clock uncertainty is 20 ps for setup and 8 ps for hold, with 5% OCV derates on
+cells and nets. The SRAMs have a typical timing view only, so their instances
+carry a 10% derate, and every figure that rests on that view is an estimate.
+
+Units and regions
+-----------------
+
+The block has three kinds of region on the core clock: the ungated control
+region, the tables-and-servo region behind its own gate, and one column for
+each lane behind the lane's gate. The beacon receiver and the APB bridge sit
+in the control region on their own clocks. The instance counts are the plan's
+estimate and will be replaced by the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 24 12
+
+   * - Unit
+     - Region and clock
+     - Macros
+     - Instances
+   * - beacon receiver
+     - control, ``bcn_clk``
+     -
+     - 12,000 (control region)
+   * - APB bridge
+     - control, ``apb_pclk``
+     -
+     -
+   * - beacon crossing, time of day, gate control, register file
+     - control, ungated core
+     -
+     -
+   * - servo, peer tables and arbiters
+     - tables and servo, gated
+     - 8 ``fakeram7_256x32``
+     - 8,000
+   * - TX lane framer and RX lane
+     - lane *i*, gated
+     - 4 ``fakeram_256x64`` (2 TX, 2 RX)
+     - 15,000 per lane
+
+The total is 80,000 instances, of which the four lanes take 60,000.
+
+Floorplan
+---------
+
+Die size
+~~~~~~~~
+
+The macros take 14,045 um²: 16 ``fakeram_256x64`` of 16.72 x 42.0 um (702.2
+um² each, 11,236 um²) and 8 ``fakeram7_256x32`` of 8.36 x 42.0 um (351.1 um²
+each, 2,809 um²). ASAP7 cells average roughly 0.1 to 0.15 um², so 80,000
+instances take 8,000 to 12,000 um², and 10,000 um² is used below.
+
+Utilization is the area of cells, taps and macros over the core less the 30 x
+30 um PLL keep-out, and its target is 62%. The core therefore needs
+24,045 / 0.62 + 900 = 39,680 um². A rectangle of that area at 1.6:1, wide
+east-west, is 252 um wide and 157.5 um tall. Over the range of cell sizes the
+height runs from 151 to 164 um.
+
+Scan flops and tree, hold and repair buffers add area after placement, so the
+first layout outline is larger than this estimate, and you set the final
+outline from a trial route, to land at 62% on the routed database. It joins
+the specification's limits at RTL freeze. The project's own script measures
+utilization over the core less the keep-out, and the sign-off command's
+figure, which divides by the whole core, is reported beside it.
+
+Columns
+~~~~~~~
+
+The die is divided into columns from west to east, in the order in which data
+flows from the configuration and beacon pins to the lanes.
+
+================ ======= ==================================================
+Column           Width   Contents
+================ ======= ==================================================
+control          15.5 um beacon receiver and crossing, time of day, gate
+                         control, APB bridge, register file, west pins
+tables and servo 45 um   eight 256x32 macros, arbiters, servo
+lane 0, 1, 2     46.5 um TX stack, channel of about 13 um, RX stack
+lane 3           52 um   as the other lanes, and under the keep-out
+================ ======= ==================================================
+
+A lane needs 2,809 um² of macros and about 1,875 um² of cells, which at 62% is
+7,550 um², a column 48 um wide at the core's height. The control region needs
+about 1,500 um² of cells, or 15.5 um. The tables region is set by its macros
+at 45 um, which is 6 um more than its area needs, so the lanes give that back
+and take 46.5 um each. Lane 3 gets 5.5 um more, which is about the 900 um² of
+the keep-out that it runs under. The columns add up to 252 um. The lanes then
+run at about 64% and the tables region at about 54%, and the core as a whole
+at 62%.
+
+Bands and macros
+~~~~~~~~~~~~~~~~
+
+Every macro lies in a middle band 84 um tall (two macros of 42 um), centred in
+the core's height. That leaves a north band and a south band of about 37 um
+each (33 um at the smallest outline). The north band holds each lane's host
+side and the south band its SerDes side, so data runs straight through the
+column. Host TX words go down the west half through the TX stack to the SerDes
+pins, and SerDes RX words go up the east half through the RX stack to the host
+pins.
+
+In each lane column the two TX buffers are stacked on the west side and the
+two RX buffers on the east side. All pins of these macros are on one long
+edge on M4, so both stacks are oriented with that edge toward the central
+channel, which holds the buffer interface registers and the lane's clock gate.
+Neighbouring lanes' stacks meet back to back, with their pinless edges
+together. Every macro keeps a halo on its pin edge wide enough for the hold
+buffers that its inputs need.
+
+The eight 256x32 macros form four mirrored pairs, one pair a bank, because the
+PHASE and LATENCY macros of a bank move in step. Each pair's pin edges face a
+common channel that holds the bank's arbiter and read registers. The pairs form
+a 2 x 2 array, 2 x 42 = 84 um tall and 4 x 8.36 um plus two channels of about
+5.8 um, so 45 um wide, in line with the lanes' middle band. Eight macros in one
+column of pairs would need 4 x 42 = 168 um, more than the whole core height of
+151 to 164 um.
+
+The PLL keep-out takes the northeast 30 x 30 um, with placement and routing
+blockage on every layer. It lies inside lane 3's north band, so lane 3's RX
+stack passes under it with about 7 um to spare (3 um at the smallest outline).
+Lane 3's host-side logic uses the 22 um of the north band west of the
+keep-out and the strip below it.
+
+Pins
+~~~~
+
+A lane's host side has 154 pins (two streams of 64 data, 10 peer, last, valid
+and ready) and its SerDes side 132 (two streams of 64 data, valid and ready).
+The west edge carries ``core_rst_n``, the beacon port (35 pins), APB (87), time
+of day (66), ``test_mode``, ``scan_en`` and two pins for each scan chain.
+North and south pins are on M5 and west pins on M4, both on a 0.048 um track
+pitch. ``core_clk`` is on M7, the trunk's layer. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 10 14 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length
+     - Tracks per pin
+   * - north
+     - ``host_*`` of every lane, ``core_clk``
+     - 617
+     - 222 um
+     - 7.5 (M5)
+   * - south
+     - ``sd_*`` of every lane
+     - 528
+     - 252 um
+     - 10 (M5)
+   * - west
+     - ``core_rst_n``, ``bcn_*``, ``apb_*``, ``tod_*``, ``test_mode``,
+       ``scan_en``, 12 scan chains
+     - 215
+     - 157.5 um
+     - 15 (M4)
+
+Each lane's host pins sit over its column, TX over the TX stack and RX over
+the RX stack, and its SerDes pins sit under it in the same way. The north
+edge's usable length stops at the keep-out. The clock pin is just west of the
+keep-out, and lane 3's host pins move west of the clock pin, into the 22 um of
+lane 3's north edge that the keep-out leaves. There they take one pin every
+third M5 track, which is the densest stretch of the die. The order of every
+pin is given in the Finfoot-SSC integration notes, section Pin order.
+
+Clock trunk
+-----------
+
+The trunk starts at the ``core_clk`` pin, runs south along the keep-out's west
+side to a central distribution point, and branches on M6 and M7 to six taps:
+the five regional gates (one per lane, one for tables and servo) and the root
+of the ungated branch. It uses a double-width, double-spacing rule and matched
+buffer stages, and short branches are lengthened to match the long ones. Each
+gate is an ICG cell placed by script at the centre of its region, a lane's in
+its channel. The tree builder builds only the local trees below the taps. The
+SRAM clock pins hang on their region's local tree, so they share the flops'
+insertion target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Budget
+     - Specification
+     - Plan
+   * - trunk arrival at each regional gate
+     - 150 to 190 ps
+     - 170 ps, taps within 10 ps
+   * - insertion at every flop and macro clock pin
+     - at most 380 ps
+     - trunk 170, gate or matched stage 30, local tree 145 +- 15, so
+       345 +- 25 ps
+   * - skew across the core domain
+     - at most 60 ps
+     - taps 10, gate mismatch 5, local windows 30, so 45 ps
+
+The worst insertion is 370 ps, 10 ps inside the limit, and the skew is 15 ps
+inside its limit. Each local tree is built to one insertion window
+(145 +- 15 ps) rather than to a ceiling, so the registers on port paths stay
+within 25 ps of their mean.
+
+The ungated branch (beacon crossing, time of day, gate control and register
+file) has a buffer stage at its tap matched to the ICG's delay at each corner.
+It is not an ICG with its enable tied high, because the timer passes no edge
+through such a cell and would leave its registers untimed. Without this stage
+the ``tod_*`` registers would be clocked ahead of the lane registers by more
+than the skew limit (finding R5 of the Finfoot-SSC design review).
+
+Gate enables
+~~~~~~~~~~~~
+
+A lane gate's enable is a one-cycle path from a flop on the ungated branch in
+the control region, through at most four gates, to the ICG's enable pin. It
+launches at about 345 ps and is captured at the gate's clock arrival of 170 ps
+plus the period, at 881 ps. Of the 536 ps between, the setup uncertainty takes
+20 ps, the launch flop's clock-to-output about 75 ps and the ICG's enable setup
+about 50 ps (LVT at SS), which leaves about 390 ps for the gates and the wire.
+
+The longest enable runs to lane 3's gate at about x = 226 um, from the control
+region's east edge at x = 15.5 um, so 211 um east and up to 20 um north or
+south, or up to 230 um of wire. Its launch flop is placed at the control
+region's east edge, and its net is routed on M6 and M7 with repeaters. The
+enable to lane 3 is the known risk of the trunk, and every run reports its
+slack by name.
+
+Servo latency
+-------------
+
+The servo's loop delay sets its stability, so the latency is fixed. From a
+beacon's record leaving the crossing to the corrected value at ``tod_time``
+takes at most 10 core cycles. The pipeline uses seven:
+
+1. capture of the record and the time-of-day sample,
+2. 64-bit subtraction, first stage,
+3. 64-bit subtraction, second stage, and saturation,
+4. gain shifts and clamp,
+5. sum of the two terms,
+6. time-of-day update,
+7. port register.
+
+The remaining three cycles are kept for wire stages between the control region
+and the servo's region, where routing needs them.
+
+The testbench measures the latency at the ports. The sampling rule (Finfoot-SSC
+interface, section Servo) ties the capture cycle to the value ``t`` that
+``tod_time`` shows in it, with ``t = T + LATENCY_COMP - e``. The testbench
+takes ``e`` from SERVO_ERROR, or from the step itself while unlocked, where the
+correction is ``e``. It then finds the last cycle before the step in which
+``tod_time`` showed ``t``, and counts the cycles from there to the first cycle
+in which ``tod_time`` moves by other than one. A beacon whose correction is
+zero leaves no step and is not counted. Every run that sees a beacon prints
+``FIGURE servo_latency_cycles N`` for its worst beacon, and the goal holds the
+worst over every run.
+
+Frame lengths
+-------------
+
+At the defaults a full burst with no advance fills the slot as follows.
+
+=============== ===== ===========
+Part            Words Slot cycles
+=============== ===== ===========
+guard ``G``     16    0 to 15
+lock idle ``L`` 4     16 to 19
+preamble ``P``  1     20
+header          2     21 to 22
+payload         227   23 to 249
+CRC             1     250
+spill           1     251
+reserve ``R``   4     252 to 255
+=============== ===== ===========
+
+The overhead is 16 + 4 + 1 + 2 + 1 + 1 + 4 = 29 words, so at least 227 of the
+256 words are payload. A burst leaves ``s`` bits early, with ``s`` held to 0 to
+64 x 16 = 1,024 bits, so the largest advance shrinks the guard to nothing. The
+aligner's delay of up to 63 bits pushes the end of the CRC into the spill
+word.
+
+The reserve absorbs the slot grid's steps. While ``tod_locked`` is high the
+grid takes at most SERVO.CLAMP cycles (4) of a correction in each slot, so a
+slot can be up to 4 cycles short. A full burst's last bit is in slot cycle 251,
+and the next slot's burst with the largest advance starts its lock idle at
+that slot's cycle 0. With a reserve of 4 words the next slot cannot begin
+before this slot's cycle 252, so the two bursts never overlap. The reserve
+must therefore be equal to SERVO.CLAMP. The Finfoot-SSC interface, section
+Burst format, gives the rule that you keep when you change FRAME or
+SERVO.CLAMP.
+
+Timing plan
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Path
+     - Plan
+   * - SRAM read (218 ps in the typical view, plus the 10% derate)
+     - output registered next to the macro pins
+   * - CRC-32 state loop
+     - one cycle, XOR depth at most 6, data term one stage earlier
+   * - aligner, 128 to 64 bits
+     - two stages of three mux levels
+   * - preamble search
+     - two stages
+   * - 64-bit time-of-day update
+     - one cycle, parallel-prefix adder
+   * - port paths
+     - first and last register next to the pin
+
+LVT is the base threshold. SLVT may make up at most 25% of cells, for the
+endpoint's leakage budget, and is used only on the CRC-32 loops, the aligners
+and the gate-enable paths. After routing, threshold recovery swaps the cells
+that have slack back to LVT. The project's own script measures the SLVT share
+on the routed database.
+
+Power grid and IR drop
+----------------------
+
+The cells take their supply from rails on M1 and M2. Straps on M5, M6 and M7
+cover the whole core and the macros, and the M5 straps cross each macro's M4
+supply stripes. The supply pins are on M7. The grid stops at the keep-out's
+edge.
+
+Static IR drop must stay within 3% per rail at TT, which is 21 mV of 0.70 V,
+with the workload's activity. The power that sets it is:
+
+- 16 ``fakeram_256x64`` at 3 mW, 48 mW,
+- 8 ``fakeram7_256x32`` at 1.5 mW, 12 mW,
+- the logic, about 40 mW by the plan's estimate: about 10,000 flops at about
+  2 fJ a cycle with their share of the clock tree (28 mW), and 70,000 other
+  cells at about 0.12 fJ a cycle under the workload (12 mW).
+
+The total of about 100 mW draws about 143 mA on each rail. The power analysis
+of the routed database, with the workload's activity, replaces the logic's
+estimate.
+
+The analysis feeds each rail at the block's M7 supply pins. These are the
+feed points because the chip's grid lands on every one of them, as the
+Finfoot-SSC integration notes require, and the drop from the chip's supply to
+those pins belongs to the chip's own levels. The 3% is therefore this block's
+share alone. The chip's drop adds to it, and the chip budgets its levels above
+the block on top of it.
+
+Scan
+----
+
+Every flop but the synchronizers' first stages is a scan flop. Chains hold at
+most 1,000 flops, each stays in one clock domain and, where possible, in one
+region, and they are stitched by location after global placement. The plan
+estimates about 10,000 core flops, one in eight instances, which gives 10 core
+chains. With one chain for the beacon domain and one for the APB domain,
+SCAN_CHAINS is 12 until synthesis gives the flop count. The last two chains
+hold the beacon and APB registers.
+
+In scan mode ``test_mode`` holds every regional gate open through its test
+enable and bypasses the reset synchronizers, so the reset pins act directly.
+A scan shift simulation passes through every chain.
+
+Resets
+------
+
+Each reset is active low, asserts asynchronously and is released through a
+two-stage reset synchronizer in its own domain. Control state takes a
+synchronous reset from the synchronizer, and datapath registers have none,
+because ASAP7's scan flops have no asynchronous reset. Each ready and valid
+output is the AND of its port register and its domain's synchronized reset,
+so it falls in the same cycle as the reset input. While the core reset is
+active, gate control forces every regional gate open, so the synchronous reset
+reaches every gated register.
+
+Each reset clears its own domain alone:
+
+- A core reset clears time of day, servo, lock, grid, calendars, gate control,
+  lanes, buffer state, registers and counters, and ends every burst in flight
+  on both sides. An APB access during it ends with ``apb_pslverr``. When it
+  ends, the tables are cleared in 256 cycles. The beacon and APB domains keep
+  running.
+- A beacon reset drops the beacon being received and the held record, and the
+  core takes no record from it. Time of day keeps counting.
+- An APB reset loses only the access in flight, and a write in flight may or
+  may not take effect.
+
+An access in the first cycle after any reset ends completes normally. The
+Finfoot-SSC interface, section Resets, gives the outcomes at the ports.
+
+=============== ===================== =================================================
+Reset           Minimum length        Derivation
+=============== ===================== =================================================
+``core_rst_n``  48 ``core_clk``       The APB bridge sees the core reset through its
+                cycles (34.1 ns)      two-stage synchronizer. It must last over three
+                                      APB cycles (30 ns, 42.2 core cycles) so that an
+                                      access during the reset sees it and ends with
+                                      ``apb_pslverr``, whatever the clocks' phase.
+                                      Inside the core it must outlast the reset
+                                      synchronizer's two cycles and the gate enables'
+                                      register. The APB condition governs, and 48
+                                      cycles leave 4.1 ns over it.
+``bcn_rst_n``   4 ``bcn_clk`` cycles  One edge clears the receiver and drops its
+                (12.8 ns)             request. Within one more cycle the core sees the
+                                      request fall and lowers its acknowledge, which
+                                      takes three of its 4.5 cycles. Two cycles then
+                                      carry the low acknowledge through the
+                                      receiver's synchronizer, so the receiver leaves
+                                      reset with the handshake idle.
+``apb_presetn`` 4 ``apb_pclk`` cycles The same sequence for the bridge's request and
+                (40 ns)               the register file's acknowledge.
+=============== ===================== =================================================
