@@ -1,0 +1,74 @@
+# Layout flow
+
+THREADS ?= 4
+SYNTHESIS ?= gatesyn
+LAYOUT ?= laypnr
+RTL_DIR ?= rtl
+SCAN_CHAINS ?=
+
+FLOW_DIR := $(BUILD)/flow
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+LOG_DIR := $(FLOW_DIR)/logs
+
+SYNTH_RTL := $(RTL_DIR)/ssc_pkg.sv $(filter-out $(RTL_DIR)/ssc_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+SIGNOFF_SDC_PROCS := /opt/signoff/sdc.tcl
+
+export PLATFORM_DIR THREADS
+
+.PHONY: synth floorplan scan pdn place check-floorplan
+
+# Run a stage only when the hash of the tools' versions, its command and its
+# input files has changed. Arguments: stage name, input files, output file,
+# command.
+define run_stage
+	@mkdir -p $(FLOW_DIR) $(LOG_DIR) $(dir $(strip $(3)))
+	@sum=$$( { $(SYNTHESIS) --version; $(LAYOUT) -version; echo '$(subst ',,$(strip $(4)))'; sha256sum $(2); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(strip $(3)) ] && [ "$$(cat $(FLOW_DIR)/$(1).hash 2>/dev/null)" = "$$sum" ]; then \
+	  echo "== $(1): inputs unchanged, keeping $(strip $(3))"; \
+	else \
+	  echo "== $(1)"; \
+	  rm -f $(FLOW_DIR)/$(1).hash $(strip $(3)); \
+	  ( $(4) ) 2>&1 | tee $(LOG_DIR)/$(1).log; \
+	  test $${PIPESTATUS[0]} -eq 0 -a -f $(strip $(3)) || { echo "== $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }; \
+	  echo "$$sum" > $(FLOW_DIR)/$(1).hash; \
+	fi
+endef
+
+# Synthesis
+SYNTH_NETLIST := $(SYNTH_DIR)/finfoot_ssc.v
+SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC_PROCS) $(SYNTH_RTL)
+
+synth:
+	$(call run_stage,synth,$(SYNTH_INPUTS),$(SYNTH_NETLIST),\
+	  SYNTH_RTL='$(SYNTH_RTL)' SYNTH_PARAMETERS='$(if $(SCAN_CHAINS),SCAN_CHAINS=$(SCAN_CHAINS))' SYNTH_SDC=constraints/func.sdc SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	  SYNTH_REPORTS=$(SYNTH_DIR) $(SYNTHESIS) tools/synth.tcl)
+
+# Layout stages, one laypnr session each
+LAYOUT_RUN = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) $(LAYOUT) -threads $(THREADS) -no_splash -exit
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(SYNTH_NETLIST),\
+	  $(PNR_DIR)/1_floorplan.odb,$(LAYOUT_RUN) flow/floorplan.tcl)
+
+scan: floorplan
+	$(call run_stage,scan,$(FLOW_COMMON) flow/scan_swap.tcl $(PNR_DIR)/1_floorplan.odb,\
+	  $(PNR_DIR)/2_scan.odb,$(LAYOUT_RUN) flow/scan_swap.tcl)
+
+pdn: scan
+	$(call run_stage,pdn,$(FLOW_COMMON) flow/pdn.tcl $(PNR_DIR)/2_scan.odb,\
+	  $(PNR_DIR)/3_pdn.odb,$(LAYOUT_RUN) flow/pdn.tcl)
+
+PLACE_SCRIPTS := flow/place.tcl flow/timing.tcl flow/regions.tcl flow/clock_gates.tcl flow/scan_stitch.tcl constraints/func.sdc
+
+place: pdn
+	$(call run_stage,place,$(FLOW_COMMON) $(PLACE_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/3_pdn.odb,\
+	  $(PNR_DIR)/4_place.def,$(LAYOUT_RUN) flow/place.tcl)
+
+# Hold the placed design to the floorplan and scan targets
+CHECK_DB ?= $(PNR_DIR)/4_place.odb
+
+check-floorplan:
+	@CHECK_DB=$(CHECK_DB) $(LAYOUT) -threads $(THREADS) -no_splash -exit flow/check_floorplan.tcl 2>&1 \
+	  | grep -E '^(PASS|FAIL|check floorplan|[0-9]+ passed|Error)'; test $${PIPESTATUS[0]} -eq 0
