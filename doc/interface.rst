@@ -14,7 +14,7 @@ Parameters
 Parameter       Default Meaning
 =============== ======= =====================================================
 ``LANES``       4       Number of TX and RX lane pairs, 2 to 4.
-``SCAN_CHAINS`` 12      Number of scan chains. Set from the flop count.
+``SCAN_CHAINS`` 22      Number of scan chains. Set from the flop count.
 =============== ======= =====================================================
 
 Lane buses are packed vectors. Lane ``i`` uses bits ``[64*i+63:64*i]`` of a
@@ -220,10 +220,23 @@ writes the source's table entry:
 
 The lane writes the entry only if ``tod_locked`` was high from the slot
 cycle where the preamble was found to the CRC check; otherwise the entry keeps
-its old value. A burst with a bad CRC-32, a payload length of 0 or above
-PAYLOAD_MAX, or another destination is discarded whole, its buffer is freed,
-and RX_ERRORS.CRC_ERRORS (or RX_STATUS.MISADDRESSED) counts it. No word of it
-reaches the host.
+its old value. A burst with a payload length of 0 or above PAYLOAD_MAX, a bad
+CRC-32, or another destination is discarded whole and its buffer is freed. No
+word of it reaches the host. The checks are made in that order, and the first
+that fails decides the counter: RX_ERRORS.CRC_ERRORS for a bad length or CRC,
+RX_STATUS.MISADDRESSED for another destination. SKEW_CLAMPS counts only a
+clamp of an entry that is written.
+
+The link latency counts from the nominal launch, so it does not include the
+sender's advance: once the advance equals the path's skew, the latency falls
+by about ``s/64`` cycles.
+
+A word counts as received only when ``sd_rx_valid`` and ``sd_rx_ready`` are
+both high. After a burst, the search starts again once the burst's result is
+decided, so a preamble that starts fewer than 7 words after the previous
+burst's CRC word is missed. At one burst per slot this never happens. Each
+lane holds one table write in service and one waiting; a third that falls due
+meanwhile is lost, which needs three checked bursts within about 265 cycles.
 
 Because the sender's header returns the skew that it measured from you, and
 you store it as your advance to that sender, both directions of a link settle
@@ -234,11 +247,11 @@ TX lane framer
 
 The host writes a burst into a free buffer of the lane: the first word with
 ``host_tx_peer``, and ``host_tx_last`` on the last. A burst has 1 to
-PAYLOAD_MAX words. If the host offers a word after PAYLOAD_MAX words without
-``host_tx_last``, the lane takes the word at PAYLOAD_MAX as the last, counts
-TX_STATUS.OVERLENGTH, and the next word starts a new burst to the peer on
-``host_tx_peer`` with it. ``host_tx_ready`` is high while the lane is open
-and a buffer can take a word.
+PAYLOAD_MAX words. A burst whose PAYLOAD_MAX-th word comes without
+``host_tx_last`` is closed at that word and counted in TX_STATUS.OVERLENGTH,
+and the next word starts a new burst to the peer on ``host_tx_peer`` with it.
+``host_tx_ready`` is high while the lane is open and a buffer can take a
+word.
 
 At slot cycle 0 of slot ``k``, if the calendar has a TX burst in slot
 ``k+1``, ``tod_locked`` is high and a buffer holds a burst whose first word
@@ -247,11 +260,19 @@ its destination's table entry. If that burst is complete at slot cycle 248
 of slot ``k``, it is sent in slot ``k+1``; otherwise slot ``k+1`` carries
 nothing and the burst waits for the next TX slot. Bursts leave in the order in
 which the host wrote them. The buffer is freed after its last payload word is
-read.
+read. A first word counts as written at slot cycle 0 if it moved at the edge
+that starts slot cycle 255 of the slot before, and a burst counts as complete
+if its last word moved by the edge that starts slot cycle 247. The table entry
+must arrive at least 4 cycles before slot cycle 248, or the slot carries
+nothing. TX_ERRORS.SKEW_CLAMPS counts once for each burst started with a
+clamped advance. TX_STATUS.SENT counts a burst when its last word leaves with
+``sd_tx_ready`` high. A change of FRAME reaches the lanes 2 to 3 cycles later,
+so you must not change it while bursts are scheduled.
 
 ``sd_tx_ready`` must be high on every word with ``sd_tx_valid``. If it is low
-on such a word, the lane aborts the burst: ``sd_tx_valid`` stays low to the
-end of the slot, the buffer is freed, and TX_ERRORS.ABORTS counts it.
+on such a word, the lane aborts the burst: ``sd_tx_valid`` stays low from the
+next word to the end of the slot, the buffer is freed, and TX_ERRORS.ABORTS
+counts it. A refused last word also counts as an abort.
 
 RX lane
 -------
@@ -323,7 +344,9 @@ Time of day
 The grid time follows ``tod_time`` in steps taken at slot cycle 247, so no
 slot event is skipped or repeated. Each slot, while ``tod_locked`` is high,
 the grid takes at most SERVO.CLAMP cycles of the difference, and the rest in
-later slots; the slot is longer or shorter by the step. While
+later slots; the slot is longer or shorter by the step. The reserve ``R`` at
+the slot's end is SERVO.CLAMP words, so a slot shortened by a locked step never
+makes two bursts overlap on the line. While
 ``tod_locked`` is low, it takes the whole difference at once. Slot events
 (``tod_slot_strobe``, calendars, buffer swaps, the TX pipeline start at slot
 cycle 248 and the RX search) follow the grid time, not ``tod_time``.
@@ -343,7 +366,11 @@ When a beacon's record leaves the crossing, the servo samples the value that
 The block becomes locked after LOCK.COUNT beacons in a row with ``|e|`` at or
 below LOCK.ENTER, and unlocked on a beacon with ``|e|`` above LOCK.EXIT. The
 first beacon after a core reset always sets the time (``|e|`` is taken as
-above LOCK.ENTER unless it is 0). From the capture cycle to the first cycle in
+above LOCK.ENTER unless it is 0). The lock state is updated from each beacon's
+error before its correction is chosen, so the beacon that unlocks applies its
+whole error and the beacon that locks already uses the PI terms. A beacon held
+through a core reset may be taken after it; its timestamp is then late by the
+time it was held, and the next beacon corrects the time. From the capture cycle to the first cycle in
 which ``tod_time`` shows the corrected value, at most 10 core cycles pass.
 SERVO_ERROR holds the last ``e``, saturated to 32 bits.
 
@@ -367,8 +394,9 @@ cycles. STATUS.TABLES_READY is low meanwhile, and table accesses wait.
 Each bank serves one request a cycle, chosen by a round-robin arbiter among
 the TX reads of every lane, the RX writes of every lane and the APB access.
 Every request is granted within ``2*LANES + 1`` cycles once the tables are
-ready, and an APB access to the tables completes within 16 core cycles of
-reaching the core. Requests to one entry in one cycle are served one after the
+ready, and completes 3 cycles after its grant. An APB access to the tables
+completes within 16 core cycles of reaching the core once STATUS.TABLES_READY
+is high. Requests to one entry in one cycle are served one after the
 other in the arbiter's order, which is free. Each completes as if alone in
 that order: a read returns the whole old or the whole new entry, and of two
 writes one is kept whole. PHASE and LATENCY of one peer are written together
@@ -381,8 +409,14 @@ APB accesses cross into the core, so each takes several APB cycles. An access
 while the core is in reset ends with ``apb_pslverr`` high and reads zero. An
 access to an address outside the map also ends with ``apb_pslverr``. Writes
 to read-only registers are ignored. A reset of the APB domain alone loses only
-the access in flight; a write in flight may or may not take effect. Counters
-are 16 bits, saturate, and are cleared by the core reset only.
+the access in flight; a write in flight may or may not take effect. An access
+that was already waiting when a core reset ended is answered with
+``apb_pslverr`` and has no effect, because it may have been cut by the reset.
+``apb_prdata`` is unknown until the first access completes. Counters are 16
+bits, saturate, and are cleared by the core reset only. A calendar entry takes
+effect for the next slot if it is written before slot cycle 253; one written
+in slot cycles 253 to 255 may take effect a schedule cycle later. STATUS bits
+[11:8] show each lane gate's enable.
 
 =========================== ============= ====== ===========================================
 Address                     Name          Access Fields (reset value)

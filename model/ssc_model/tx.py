@@ -75,17 +75,13 @@ def split_host_bursts(frame, host_words):
     bursts = []
     current = []
     overlength = 0
-    cut_without_last = False
     for data, last in host_words:
-
-        # Count a word offered after a burst that was cut at PAYLOAD_MAX
-        if cut_without_last:
-            overlength += 1
-            cut_without_last = False
-
         current.append(data)
+
+        # Close a burst at PAYLOAD_MAX words, counting it if it has no last
         if last or len(current) == frame.payload_max:
-            cut_without_last = not last
+            if not last:
+                overlength += 1
             bursts.append(current)
             current = []
     return bursts, current, overlength

@@ -93,6 +93,8 @@ class TxTest(unittest.TestCase):
         self.assertEqual((open_burst, overlength), ([], 1))
         bursts, _, overlength = split_host_bursts(FRAME, [(0, False)] * 226 + [(1, True)])
         self.assertEqual(([len(burst) for burst in bursts], overlength), ([227], 0))
+        bursts, _, overlength = split_host_bursts(FRAME, [(0, False)] * 227)
+        self.assertEqual(([len(burst) for burst in bursts], overlength), ([227], 1))
 
 
 if __name__ == "__main__":
