@@ -12,6 +12,9 @@ TOP := finfoot_ssc
 
 all: test
 
+# Model tests, committed cases and every testbench run
+test: model-test cases bench
+
 # Simulation copies of the kit's SRAM models, with plain writes
 MODEL_FILES := $(BUILD)/models/fakeram_256x64.v $(BUILD)/models/fakeram7_256x32.v
 
@@ -26,4 +29,5 @@ SIM_MODELS := tb/models/kit_cells.sv $(MODEL_FILES)
 lint: models
 	verilator --lint-only -Wall -Wno-fatal -Irtl $(RTL_FILES) $(SIM_MODELS) --top-module $(TOP)
 
+-include model/model.mk
 -include $(sort $(wildcard tools/*.mk))

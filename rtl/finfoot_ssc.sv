@@ -2,7 +2,7 @@
 
 module finfoot_ssc #(
   parameter int LANES = 4,
-  parameter int SCAN_CHAINS = 12
+  parameter int SCAN_CHAINS = 22
 ) (
   // Core clock and reset
   input  logic                     core_clk,
