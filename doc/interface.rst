@@ -342,7 +342,13 @@ Time of day
 ``c`` from the servo makes ``tod_time`` move by ``1 + c`` in one cycle.
 
 The grid time follows ``tod_time`` in steps taken at slot cycle 247, so no
-slot event is skipped or repeated. Each slot, while ``tod_locked`` is high,
+slot event is skipped or repeated. A locked step that shortens a slot is
+planned at slot cycle 248 of the slot before, so a correction that arrives
+later waits one slot. An unlocked difference is taken whole, modulo
+``2**64``, at slot cycle 247: the slot number jumps and that slot is
+lengthened by 0 to 255 cycles. During the core reset ``tod_time`` and the grid
+time are 0 and ``tod_slot_strobe`` is high, so the first cycle after the reset
+is slot cycle 0. Each slot, while ``tod_locked`` is high,
 the grid takes at most SERVO.CLAMP cycles of the difference, and the rest in
 later slots; the slot is longer or shorter by the step. The reserve ``R`` at
 the slot's end is SERVO.CLAMP words, so a slot shortened by a locked step never
@@ -366,9 +372,10 @@ When a beacon's record leaves the crossing, the servo samples the value that
 The block becomes locked after LOCK.COUNT beacons in a row with ``|e|`` at or
 below LOCK.ENTER, and unlocked on a beacon with ``|e|`` above LOCK.EXIT. The
 first beacon after a core reset always sets the time (``|e|`` is taken as
-above LOCK.ENTER unless it is 0). The lock state is updated from each beacon's
-error before its correction is chosen, so the beacon that unlocks applies its
-whole error and the beacon that locks already uses the PI terms. A beacon held
+above LOCK.ENTER unless it is 0). The PI terms apply only to a beacon that
+finds the block locked and leaves it locked; the beacon that locks it and the
+beacon that unlocks it apply ``e`` in full and clear the integral. A
+LOCK.COUNT of 0 acts as 1. A beacon held
 through a core reset may be taken after it; its timestamp is then late by the
 time it was held, and the next beacon corrects the time. From the capture cycle to the first cycle in
 which ``tod_time`` shows the corrected value, at most 10 core cycles pass.

@@ -8,7 +8,6 @@ module ssc_event_sync (
 );
 
   logic toggle_sync;
-  logic toggle_seen;
 
   ssc_sync u_sync (
     .clk   (clk),
@@ -17,14 +16,30 @@ module ssc_event_sync (
     .q     (toggle_sync)
   );
 
+  // Delay the toggle one stage more than a reset mask synchronized beside
+  // it, so that a toggle cleared by that reset never arrives first
+  logic       toggle_late;
+  logic       toggle_seen;
+  logic [1:0] settle;
+  logic       primed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      toggle_late <= 1'b0;
       toggle_seen <= 1'b0;
+      settle      <= 2'd0;
+      primed      <= 1'b0;
     end else begin
-      toggle_seen <= toggle_sync;
+      toggle_late <= toggle_sync;
+      toggle_seen <= toggle_late;
+      if (settle != 2'd3) begin
+        settle <= settle + 2'd1;
+      end
+      primed <= settle == 2'd3;
     end
   end
 
-  assign event_pulse = toggle_sync ^ toggle_seen;
+  // Learn the toggle's level after a reset without a pulse
+  assign event_pulse = primed && (toggle_late ^ toggle_seen);
 
 endmodule

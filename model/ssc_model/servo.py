@@ -41,17 +41,18 @@ class Servo:
         small = abs(error) <= settings.lock_enter and not (self.first and error != 0)
         self.first = False
 
-        # Update the lock state before choosing the correction
+        # Apply the whole error on a beacon that locks or unlocks the block
+        was_locked = self.locked
         if self.locked:
             if abs(error) > settings.lock_exit:
                 self.locked = False
                 self.in_row = 0
         else:
             self.in_row = self.in_row + 1 if small else 0
-            if self.in_row >= settings.lock_count:
+            if self.in_row >= max(settings.lock_count, 1):
                 self.locked = True
 
-        if not self.locked:
+        if not (was_locked and self.locked):
             self.integral = 0
             return error
 
