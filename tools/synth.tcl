@@ -47,8 +47,8 @@ set_design_rules -same_polarity
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Build and report
-synthesize
+# Build, keeping the inner stages as hints for the equivalence check
+synthesize -stages $report_dir/stages
 report_results
 report_results > $report_dir/results.txt
 report_cell_usage -flat > $report_dir/cells.txt

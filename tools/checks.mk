@@ -1,0 +1,144 @@
+# Own checks
+
+CHECKS_DIR := $(BUILD)/checks
+CHECKS_PNR := $(BUILD)/pnr
+CHECKS_THREADS ?= 2
+CHECKS_LAYOUT = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) -threads $(CHECKS_THREADS) -no_splash -exit
+CHECKS_SIMULATE = poppy sim --threads $(CHECKS_THREADS) --seed 1
+
+# Databases: the last of the flow, the routed one and those with a clock tree
+LAST_DB ?= $(firstword $(wildcard $(addprefix $(CHECKS_PNR)/,7_finish.odb 6_route.odb 5_cts.odb 4_place.odb)))
+ROUTED_DB ?= $(firstword $(wildcard $(addprefix $(CHECKS_PNR)/,7_finish.odb 6_route.odb)))
+PLACED_DB ?= $(CHECKS_PNR)/4_place.odb
+CLOCK_DBS ?= $(wildcard $(addprefix $(CHECKS_PNR)/,5_cts.odb 6_route.odb))
+CLOCK_SPEF ?=
+SCAN_DB ?= $(PLACED_DB)
+
+# Netlist of the last database, or one given
+CHECKS_NETLIST ?= $(CHECKS_DIR)/netlist.v
+
+# Keep the progress lines of a tool's output, and its errors
+PROGRESS = grep --line-buffered -E
+
+.PHONY: checks-netlist clock-report utilization slvt-share check-scan xcheck scan-shift equiv
+
+# Stop with a FAIL line when a database is missing
+define need_file
+	@test -n "$(1)" -a -f "$(1)" || { echo "$(2): no $(or $(1),$(4)) to read"; echo "$(3) FAIL"; exit 1; }
+endef
+
+checks-netlist:
+	$(call need_file,$(LAST_DB),write netlist,WRITE NETLIST,placed or later database)
+	@mkdir -p $(CHECKS_DIR)
+	@NETLIST_DB=$(LAST_DB) NETLIST_FILE=$(CHECKS_DIR)/netlist.v $(CHECKS_LAYOUT) scripts/write_netlist.tcl 2>&1 \
+	  | $(PROGRESS) '^(write netlist|Error)'; test $${PIPESTATUS[0]} -eq 0
+
+# Clock tree at SS: trunk arrival, insertion by region, skew, lane 3 enable.
+# The last database, the routed one where it exists, is held to the limits.
+clock-report:
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(CLOCK_DBS)" || { echo "clock report: no database with a clock tree (5_cts.odb or 6_route.odb)"; echo "CLOCK REPORT FAIL"; exit 1; }
+	@status=0; for database in $(CLOCK_DBS); do \
+	  name=$$(basename $$database .odb); \
+	  hold=$$(test $$database = $(lastword $(CLOCK_DBS)) && echo 1 || echo 0); \
+	  CLOCK_DB=$$database CLOCK_HOLD=$$hold CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_TABLE=$(CHECKS_DIR)/clock_$$name.rst \
+	    $(CHECKS_LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_$$name.log \
+	    | $(PROGRESS) '^(clock report|  |Startpoint|Endpoint|.*slack \(|CLOCK REPORT|Error)'; code=$${PIPESTATUS[0]}; \
+	  test $$code -eq 0 && { test $$hold -eq 0 || grep -q '^CLOCK REPORT PASS' $(CHECKS_DIR)/clock_$$name.log; } \
+	    || { echo "clock report: $$name failed"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "CLOCK REPORT FAIL"; fi; exit $$status
+
+# Utilization of the routed database, with the placed one beside it
+utilization:
+	$(call need_file,$(PLACED_DB),utilization,UTILIZATION,placed database)
+	@UTIL_DB=$(PLACED_DB) UTIL_HOLD=0 $(CHECKS_LAYOUT) scripts/utilization.tcl 2>&1 \
+	  | $(PROGRESS) '^(utilization|  |Error)'; test $${PIPESTATUS[0]} -eq 0
+	$(call need_file,$(ROUTED_DB),utilization,UTILIZATION,routed database (6_route.odb or 7_finish.odb))
+	@UTIL_DB=$(ROUTED_DB) UTIL_HOLD=1 $(CHECKS_LAYOUT) scripts/utilization.tcl 2>&1 \
+	  | $(PROGRESS) '^(utilization|  |UTILIZATION|Error)'; test $${PIPESTATUS[0]} -eq 0
+
+# SLVT share of the last database
+slvt-share:
+	$(call need_file,$(LAST_DB),slvt share,SLVT SHARE,placed or later database)
+	@SLVT_DB=$(LAST_DB) $(CHECKS_LAYOUT) scripts/slvt_share.tcl 2>&1 \
+	  | $(PROGRESS) '^(slvt share|SLVT SHARE|Error)'; test $${PIPESTATUS[0]} -eq 0
+
+# Scan chains of the placed database, beside check-floorplan's chain checks
+check-scan:
+	$(call need_file,$(SCAN_DB),check scan,CHECK SCAN,placed database)
+	@SCAN_DB=$(SCAN_DB) $(CHECKS_LAYOUT) scripts/check_scan.tcl 2>&1 \
+	  | $(PROGRESS) '^(check scan|PASS|FAIL|CHECK SCAN|[0-9]+ passed|Error)'; test $${PIPESTATUS[0]} -eq 0
+
+# Simulation copies of the kit's cell models, which come in RVT alone: each
+# file again under the LVT and SLVT names
+CELL_MODEL_DIR := $(CHECKS_DIR)/cells
+CELL_MODELS := $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(CELL_MODEL_DIR)/$(group)_$(vt).v))
+
+$(CELL_MODEL_DIR)/%.v:
+	@mkdir -p $(dir $@)
+	@group=$(word 1,$(subst _, ,$*)); vt=$(word 2,$(subst _, ,$*)); \
+	source=$$(ls $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$${group}_RVT_TT_*.v | head -1); \
+	test -f "$$source" || { echo "cell models: no RVT model of $$group"; exit 1; }; \
+	sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t_)R\b/\1$$vt/" $$source > $@
+
+SIMULATION_LINES = '^(xcheck|XCHECK|scan shift|SCAN SHIFT)|[Ee]rror|FATAL'
+
+# Four-state reset check on the RTL and on the netlist of the last database
+XCHECK_RTL ?= $(RTL_DIR)/ssc_pkg.sv $(filter-out $(RTL_DIR)/ssc_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+xcheck: models $(CELL_MODELS) checks-netlist
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@printf '%s\n' $(XCHECK_RTL) $(SIM_MODELS) scripts/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/rtl.f
+	@printf '%s\n' $(CELL_MODELS) $(MODEL_FILES) $(CHECKS_NETLIST) scripts/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/netlist.f
+	@status=0; for run in rtl netlist; do \
+	  echo "xcheck: $$run from $$(grep -c . $(CHECKS_DIR)/xcheck/$$run.f) files"; \
+	  $(CHECKS_SIMULATE) -f $(CHECKS_DIR)/xcheck/$$run.f $$(test $$run = netlist && echo -nospecify) --top xcheck_tb 2>&1 \
+	    | tee $(CHECKS_DIR)/xcheck/$$run.log | $(PROGRESS) $(SIMULATION_LINES); code=$${PIPESTATUS[0]}; \
+	  grep -q '^XCHECK PASS' $(CHECKS_DIR)/xcheck/$$run.log && test $$code -eq 0 || { echo "xcheck: $$run failed"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "XCHECK PASS: RTL and netlist"; else echo "XCHECK FAIL"; fi; exit $$status
+
+# Scan shift through every chain of the netlist of the last database
+scan-shift: models $(CELL_MODELS) checks-netlist
+	@mkdir -p $(CHECKS_DIR)/scan
+	@$(PYTHON) scripts/scan_chains.py $(CHECKS_NETLIST) --include $(CHECKS_DIR)/scan/scan_chains.svh \
+	  --table $(CHECKS_DIR)/scan/chains.txt | grep -v -E '^scan chains: chain '; test $${PIPESTATUS[0]} -eq 0
+	@printf '%s\n' $(CELL_MODELS) $(MODEL_FILES) $(CHECKS_NETLIST) scripts/scan_shift_tb.sv > $(CHECKS_DIR)/scan/files.f
+	@$(CHECKS_SIMULATE) -f $(CHECKS_DIR)/scan/files.f -I $(CHECKS_DIR)/scan -nospecify --top scan_shift_tb 2>&1 \
+	  | tee $(CHECKS_DIR)/scan/sim.log | $(PROGRESS) $(SIMULATION_LINES); code=$${PIPESTATUS[0]}; \
+	grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan/sim.log && test $$code -eq 0 || { echo "SCAN SHIFT FAIL"; exit 1; }
+
+# Equivalence of the last netlist with the RTL. The checker refuses paths
+# through links and inputs in its working folder, so it runs in the resolved
+# build folder with its inputs one folder below. Synthesis runs again for its
+# stages, the checker's hints; its netlist must equal the flow's, which also
+# shows that the RTL is the one that was built.
+EQUIV_JOB := tools/eqcheck/finfoot_ssc.yaml
+EQUIV_LIBRARIES := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(group)_$(vt)))
+
+equiv: checks-netlist
+	@mkdir -p $(CHECKS_DIR)/equiv
+	@set -e; run=$$(readlink -f $(CHECKS_DIR)/equiv); rm -rf $$run/in $$run/synth $$run/proof.*; mkdir -p $$run/in/lib $$run/synth; \
+	echo "equiv: synthesis with stages in $$run/synth"; \
+	SYNTH_RTL='$(SYNTH_RTL)' SYNTH_PARAMETERS='$(if $(SCAN_CHAINS),SCAN_CHAINS=$(SCAN_CHAINS))' SYNTH_SDC=constraints/func.sdc \
+	  SYNTH_NETLIST=$$run/synth/finfoot_ssc.v SYNTH_REPORTS=$$run/synth THREADS=$(CHECKS_THREADS) \
+	  $(SYNTHESIS) tools/synth.tcl > $$run/synth/log 2>&1 || { echo "equiv: synthesis failed, see $$run/synth/log"; echo "EQUIV FAIL"; exit 1; }; \
+	cmp -s $$run/synth/finfoot_ssc.v $(BUILD)/synth/finfoot_ssc.v || \
+	  { echo "equiv: synthesis of $(RTL_DIR) differs from $(BUILD)/synth/finfoot_ssc.v; give the flow's RTL_DIR and SCAN_CHAINS"; echo "EQUIV FAIL"; exit 1; }; \
+	mv $$run/synth/stages $$run/in/stages; \
+	for name in $(EQUIV_LIBRARIES); do \
+	  group=$${name%_*}; vt=$${name#*_}; \
+	  source=$$(ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_SS_nldm_*.lib* | sort | head -1); \
+	  zcat -f $$source > $$run/in/lib/$$name.lib; \
+	done; \
+	cp $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $$run/in/lib/; \
+	echo "equiv: reference from $(RTL_DIR) without scan_out"; \
+	$(SYNTHESIS) ref --top $(TOP) $(if $(SCAN_CHAINS),-G SCAN_CHAINS=$(SCAN_CHAINS)) $$(for file in $$run/in/lib/*.lib; do echo --lib $$file; done) \
+	  --remove-port scan_out -o $$run/in/ref.v --findings $$run/in/findings.txt $(SYNTH_RTL) > $$run/ref.log 2>&1 \
+	  || { echo "equiv: reference failed, see $$run/ref.log"; echo "EQUIV FAIL"; exit 1; }; \
+	$(PYTHON) scripts/remove_ports.py $(CHECKS_NETLIST) $$run/in/net.v --port scan_out || { echo "EQUIV FAIL"; exit 1; }; \
+	cp $(EQUIV_JOB) $$run/job.yaml; \
+	echo "equiv: proving $(CHECKS_NETLIST) against the RTL, at most 1800 s"; \
+	cd $$run; eqcheck --config job.yaml 2>&1 | tee proof.out | cut -c1-400; code=$${PIPESTATUS[0]}; \
+	if [ $$code -eq 0 ]; then echo "EQUIV PASS"; else echo "equiv: exit $$code, see $$run/proof.log"; echo "EQUIV FAIL"; exit 1; fi
