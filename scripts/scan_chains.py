@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+# Scan chains of a netlist
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
+
+
+def fail(message):
+    print(f"scan chains: {message}")
+    print("SCAN CHAINS FAIL")
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a flat netlist.")
+    parser.add_argument("netlist")
+    parser.add_argument("--include", required=True, help="SystemVerilog include with the chain lengths")
+    parser.add_argument("--table", required=True, help="text table of the chains")
+    parser.add_argument("--max-length", type=int, default=1000)
+    args = parser.parse_args()
+
+    try:
+        with open(args.netlist) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read {args.netlist}: {error}")
+
+    # Read the instances and the loads of every net
+    cells = {}
+    loads = defaultdict(list)
+    outputs = {}
+    for cell, name, body in INSTANCE.findall(text):
+        if cell in ("module", "input", "output", "wire"):
+            continue
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        cells[name] = (cell, pins)
+        outputs[name] = pins.get("Y", pins.get("QN"))
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads[net].append((name, pin))
+    if not cells:
+        fail(f"no instances in {args.netlist}")
+    scan_flops = [name for name, (cell, _) in cells.items() if cell.startswith("SDF")]
+    print(f"scan chains: {len(cells)} instances, {len(scan_flops)} scan flops in {args.netlist}")
+
+    width = re.search(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;", text, re.MULTILINE)
+    if width is None:
+        fail("no scan_in port")
+    chains = int(width.group(1)) + 1
+
+    # Follow each chain from its input, past buffers and inverters
+    rows = []
+    seen = set()
+    for chain in range(chains):
+        net = f"scan_in[{chain}]"
+        flops = []
+        inverters = 0
+        while True:
+            step = [(net, 0)]
+            following = []
+            reached_output = False
+            while step:
+                current, inversions = step.pop()
+                if current == f"scan_out[{chain}]":
+                    reached_output = True
+                    out_inversions = inversions
+                for name, pin in loads.get(current, []):
+                    cell = cells[name][0]
+                    if BUFFER.match(cell):
+                        step.append((outputs[name], inversions + bool(INVERTER.match(cell))))
+                    elif cell.startswith("SDF") and pin == "SI":
+                        following.append((name, inversions))
+            if len(following) > 1:
+                fail(f"chain {chain} forks after {len(flops)} flops")
+            if not following:
+                break
+            name, inversions = following[0]
+            if name in seen:
+                fail(f"chain {chain} meets {name} a second time")
+            seen.add(name)
+            flops.append(name)
+            inverters += inversions
+            net = outputs.get(name)
+            if net is None:
+                fail(f"chain {chain} stops at {name}, whose output is open")
+        if not reached_output:
+            fail(f"chain {chain} ends after {len(flops)} flops short of scan_out[{chain}]")
+        if not flops:
+            fail(f"chain {chain} holds no flop")
+        inverters += out_inversions
+        inverted = (len(flops) + inverters) % 2
+        rows.append((chain, len(flops), inverters, inverted, flops[0], flops[-1]))
+        print(f"scan chains: chain {chain:2d} {len(flops):4d} flops, {inverters} inverters, "
+              f"{'inverting' if inverted else 'not inverting'}")
+
+    # Hold the chains to the scan flops and the length limit
+    if len(seen) != len(scan_flops):
+        fail(f"{len(seen)} flops on chains, {len(scan_flops)} scan flops in the netlist")
+    longest = max(row[1] for row in rows)
+    if longest > args.max_length:
+        fail(f"a chain has {longest} flops, over {args.max_length}")
+
+    # Write the include for the testbench and the table
+    lengths = ", ".join(str(row[1]) for row in rows)
+    inversions = ", ".join(str(row[3]) for row in rows)
+    with open(args.include, "w") as handle:
+        handle.write(f"// Scan chains of {args.netlist}, written by scripts/scan_chains.py\n")
+        handle.write(f"localparam int CHAINS = {chains};\n")
+        handle.write(f"localparam int LONGEST = {longest};\n")
+        handle.write(f"localparam int CHAIN_LENGTH [CHAINS] = '{{{lengths}}};\n")
+        handle.write(f"localparam bit CHAIN_INVERTED [CHAINS] = '{{{inversions}}};\n")
+    with open(args.table, "w") as handle:
+        handle.write("chain length inverters inverted first last\n")
+        for row in rows:
+            handle.write(" ".join(str(item) for item in row) + "\n")
+    print(f"scan chains: {chains} chains, {len(seen)} flops, longest {longest}; wrote {args.include}")
+    print("SCAN CHAINS PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
