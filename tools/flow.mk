@@ -16,7 +16,7 @@ SIGNOFF_SDC_PROCS := /opt/signoff/sdc.tcl
 
 export PLATFORM_DIR THREADS
 
-.PHONY: synth floorplan scan pdn place check-floorplan
+.PHONY: synth floorplan scan pdn place cts route eco finish gds picture check-floorplan
 
 # Run a stage only when the hash of the tools' versions, its command and its
 # input files has changed. Arguments: stage name, input files, output file,
@@ -29,8 +29,10 @@ define run_stage
 	else \
 	  echo "== $(1)"; \
 	  rm -f $(FLOW_DIR)/$(1).hash $(strip $(3)); \
+	  start=$$(date +%s); \
 	  ( $(4) ) 2>&1 | tee $(LOG_DIR)/$(1).log; \
 	  test $${PIPESTATUS[0]} -eq 0 -a -f $(strip $(3)) || { echo "== $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }; \
+	  echo "== $(1) took $$(( $$(date +%s) - start )) s"; \
 	  echo "$$sum" > $(FLOW_DIR)/$(1).hash; \
 	fi
 endef
@@ -45,7 +47,8 @@ synth:
 	  SYNTH_REPORTS=$(SYNTH_DIR) $(SYNTHESIS) tools/synth.tcl)
 
 # Layout stages, one laypnr session each
-LAYOUT_RUN = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) $(LAYOUT) -threads $(THREADS) -no_splash -exit
+LAYOUT_HOOKS := tools/hooks
+LAYOUT_RUN = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) -threads $(THREADS) -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl
 
 floorplan: synth
@@ -65,6 +68,48 @@ PLACE_SCRIPTS := flow/place.tcl flow/timing.tcl flow/regions.tcl flow/clock_gate
 place: pdn
 	$(call run_stage,place,$(FLOW_COMMON) $(PLACE_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/3_pdn.odb,\
 	  $(PNR_DIR)/4_place.def,$(LAYOUT_RUN) flow/place.tcl)
+
+# Clock trunk, local trees and repair after the tree
+CTS_SCRIPTS := flow/cts.tcl flow/trunk.tcl flow/scenes.tcl flow/hooks.tcl flow/clock_report.tcl flow/timing.tcl \
+  constraints/func.sdc constraints/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+
+cts: place
+	$(call run_stage,cts,$(FLOW_COMMON) $(CTS_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/4_place.odb,\
+	  $(PNR_DIR)/5_cts.odb,$(LAYOUT_RUN) flow/cts.tcl)
+
+# Global and detailed routing with repair
+ROUTE_SCRIPTS := flow/route.tcl flow/scenes.tcl flow/hooks.tcl flow/clock_report.tcl flow/timing.tcl \
+  constraints/func.sdc constraints/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+
+route: cts
+	$(call run_stage,route,$(FLOW_COMMON) $(ROUTE_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/5_cts.odb,\
+	  $(PNR_DIR)/6_route.odb,$(LAYOUT_RUN) flow/route.tcl)
+
+# ECO on the routed design for the last misses
+ECO_SCRIPTS := flow/eco.tcl flow/scenes.tcl flow/hooks.tcl flow/timing.tcl \
+  constraints/func.sdc constraints/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+
+eco: route
+	$(call run_stage,eco,$(FLOW_COMMON) $(ECO_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.spef,\
+	  $(PNR_DIR)/6_eco.odb,$(LAYOUT_RUN) flow/eco.tcl)
+
+# Fill, checks and the final DEF and netlist
+FINISH_SCRIPTS := flow/finish.tcl flow/scenes.tcl flow/hooks.tcl flow/clock_report.tcl flow/timing.tcl \
+  constraints/func.sdc constraints/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+
+finish: eco
+	$(call run_stage,finish,$(FLOW_COMMON) $(FINISH_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/6_eco.odb,\
+	  $(PNR_DIR)/final.def,$(LAYOUT_RUN) flow/finish.tcl)
+
+# GDS merge in KLayout, from the platform's cell layouts
+gds: finish
+	$(call run_stage,gds,flow/gds.py $(PNR_DIR)/final.def,$(PNR_DIR)/final.gds,\
+	  klayout -b -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def -rd gds_file=$(PNR_DIR)/final.gds)
+
+# Picture of the final layout, drawn by KLayout
+picture: finish
+	$(call run_stage,picture,flow/picture.py $(PNR_DIR)/final.def,doc/layout.png,\
+	  klayout -zz -r flow/picture.py -rd def_file=$(PNR_DIR)/final.def -rd png_file=doc/layout.png)
 
 # Hold the placed design to the floorplan and scan targets
 CHECK_DB ?= $(PNR_DIR)/4_place.odb
