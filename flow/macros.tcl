@@ -46,7 +46,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set tx_x [expr {$lanes_x0 + $lane * $lane_width + $lane_gap / 2}]
   set rx_x [expr {$tx_x + $lane_ram_width + $lane_channel}]
   foreach buffer {0 1} {
-    set y [expr {$band_y0 + $buffer * $ram_height}]
+    set y [expr {$band_y0 + $buffer * ($ram_height + $macro_stack_gap)}]
     place_macro -macro_name [[dict get $lane_buffers $lane tx $buffer] getName] \
       -location [list $tx_x $y] -orientation MY
     place_macro -macro_name [[dict get $lane_buffers $lane rx $buffer] getName] \
@@ -66,7 +66,7 @@ for {set bank 0} {$bank < 4} {incr bank} {
   set column [expr {$bank % 2}]
   set row [expr {1 - $bank / 2}]
   set x [expr {$tables_x0 + $column * ($pair_width + $table_gap)}]
-  set y [expr {$band_y0 + $row * $ram_height}]
+  set y [expr {$band_y0 + $row * ($ram_height + $macro_stack_gap)}]
   place_macro -macro_name [[dict get $table_banks $bank phase] getName] \
     -location [list $x $y] -orientation MY
   place_macro -macro_name [[dict get $table_banks $bank latency] getName] \

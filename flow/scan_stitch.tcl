@@ -125,9 +125,11 @@ proc stitch_chain {chain insts} {
       remove_dangling $driver
     }
   }
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $port_net
+  # Gate the scan output with scan_en, so it stays low in functional mode as in the RTL
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_L] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  [$gate findITerm Y] connect $port_net
 }
 
 # Remove a cell whose outputs drive nothing, and the tie cells behind it

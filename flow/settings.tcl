@@ -22,6 +22,10 @@ set table_channel 6.0
 set table_gap 4.0
 set macro_halo 1.0
 
+# Gap between stacked SRAMs, one row, so their supply pins and obstructions
+# keep the M4 spacing (run record "First routed layout")
+set macro_stack_gap 0.27
+
 # Pins
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
@@ -48,3 +52,39 @@ set max_chain_length 1000
 # Placement
 set place_density 0.62
 set place_seed 1
+
+# Clock trunk: cells of the stage under the pin, of the spine's corner and
+# centre and of the two branch points, and its layers
+set trunk_entry_cell BUFx12f_ASAP7_75t_L
+set trunk_corner_cell BUFx10_ASAP7_75t_L
+set trunk_centre_cell BUFx16f_ASAP7_75t_L
+set trunk_branch_cell BUFx16f_ASAP7_75t_L
+set trunk_layers M6-M7
+
+# Clock trunk rule in um. The kit's width table on M6 and M7 allows 0.032,
+# 0.16, 0.288 um and wider, so the router refuses twice the least width
+# (0.064 um) and writes such a rule at the least width. The rule takes
+# 0.16 um, the first width above it, and twice the 0.072 um spacing that
+# the kit asks of a wire that wide.
+set trunk_rule_width 0.16
+set trunk_rule_spacing 0.144
+
+# Local trees: cells, the window in ps that every region's mean insertion
+# keeps to at the slow corner, and the cells that delay an early region
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tree_window 6.0
+set delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
+# Repair after the tree, in ps
+set setup_margin 5.0
+set hold_margin 5.0
+
+# Fill: decap and filler cells of every threshold, since a gap takes the
+# implant of its neighbours. The decaps, up to 22 sites wide, keep the count
+# of fill instances down; fillers take the last one and two sites.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

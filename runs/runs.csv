@@ -5,3 +5,13 @@ place-1,placement,270 x 168,22.6,0.0,18.8,,,25283,58.0,69177,4.3,Die size from t
 place-2,placement,277 x 173,18.6,0.0,18.7,0,,25306,54.9,69428,4.7,First placement of the full design
 synth-3,synthesis,,-82,,,,,23271.5,,64191,4.5,Placement of the second RTL snapshot
 place-3,placement,277 x 173,-7.2,-11.6,17.7,0,,25506,55.4,70249,3.2,Placement of the second RTL snapshot
+route-1,routing,277 x 173,-1.9,-1.9,8.0,0,12,26110,56.7,,,Clock trunk and local trees
+route-2,routing,277 x 173,-12.5,-21.1,7.6,0,12,26089,56.6,,,Clock trunk and local trees
+route-3,routing,277 x 173,3.6,0.0,7.8,0,12,26108,56.7,,,Clock trunk and local trees
+eco-1,eco,277 x 173,8.1,0.0,8.0,0,12,,,,,Clock trunk and local trees
+route-4,routing,277 x 173,11.9,0.0,5.2,0,12,25962,56.4,,,Clock trunk and local trees
+cts-5,cts,277 x 173,4.7,0.0,5.4,,,25854,56.1,73466,4.1,First routed layout
+route-5,routing,277 x 173,37.8,0.0,5.2,0,12,25975,56.4,74670,4.5,First routed layout
+eco-5,eco,277 x 173,37.8,0.0,5.2,0,12,25975,56.4,74670,4.5,First routed layout
+finish-5,finish,277 x 173,37.7,0.0,5.2,0,24,25975,56.4,74670,4.5,First routed layout
+finish-gap,finish,277 x 173,18.9,0.0,7.8,0,0,26035,56.5,,,First routed layout
