@@ -56,7 +56,23 @@ def main():
         fail("no scan_in port")
     chains = int(width.group(1)) + 1
 
-    # Follow each chain from its input, past buffers and inverters
+    # Collect scan_en and its buffered copies
+    enable_nets = set()
+    visited = set()
+    step = [("scan_en", 0)]
+    while step:
+        current, inversions = step.pop()
+        if (current, inversions % 2) in visited:
+            continue
+        visited.add((current, inversions % 2))
+        if inversions % 2 == 0:
+            enable_nets.add(current)
+        for name, pin in loads.get(current, []):
+            cell = cells[name][0]
+            if BUFFER.match(cell):
+                step.append((outputs[name], inversions + bool(INVERTER.match(cell))))
+
+    # Follow each chain from its input, past buffers, inverters and its scan_en gate
     rows = []
     seen = set()
     for chain in range(chains):
@@ -76,6 +92,11 @@ def main():
                     cell = cells[name][0]
                     if BUFFER.match(cell):
                         step.append((outputs[name], inversions + bool(INVERTER.match(cell))))
+                    elif cell.startswith("AND2") and pin in ("A", "B"):
+                        # Pass an AND gate whose other input is scan_en, open in shift
+                        other = cells[name][1].get("B" if pin == "A" else "A")
+                        if other in enable_nets:
+                            step.append((outputs[name], inversions))
                     elif cell.startswith("SDF") and pin == "SI":
                         following.append((name, inversions))
             if len(following) > 1:
