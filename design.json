@@ -97,7 +97,8 @@
       "+test=tod_corrections",
       "+test=beacon_errors",
       "+test=table_collisions",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=calendar_sweep"
     ]
   },
   "spec": "doc/plan.rst",
