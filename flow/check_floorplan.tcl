@@ -300,8 +300,23 @@ proc clock_root {iterm} {
   return none
 }
 
+# Collect scan_en and its buffered copies
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ni $enable_nets} {
+        lappend enable_nets $output
+      }
+    }
+  }
+}
+
 # List the loads of a net and of the buffers behind it, and the ports reached
 proc loads_past_buffers {net} {
+  global enable_nets
   set loads {}
   set nets [list $net]
   for {set index 0} {$index < [llength $nets] && $index < 4096} {incr index} {
@@ -314,7 +329,12 @@ proc loads_past_buffers {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^AND2} $master] && [[$inst findITerm $other] getNet] in $enable_nets} {
+        # Pass the scan output's gate, which scan_en opens in shift
         lappend nets [[$inst findITerm Y] getNet]
       } else {
         lappend loads $iterm

@@ -4,10 +4,10 @@
 set design finfoot_ssc
 set lanes 4
 
-# Floorplan: die and core in um, sized from the first synthesis for about 55%
-# utilization at placement (run record "Die size from the first synthesis")
-set die_width 277.0
-set die_height 173.0
+# Floorplan: die and core in um, sized by a trial route for 62% utilization
+# over the core less the keep-out (run record "Outline for 62% utilization")
+set die_width 265.0
+set die_height 166.0
 set core_margin 1.08
 set site asap7sc7p5t
 

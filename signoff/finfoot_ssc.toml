@@ -101,3 +101,14 @@ reason = "read data and error are held from the acknowledge until the request fa
 # Activity for power from the sustained workload run
 [power]
 workload = "test=workload"
+
+# Inputs that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and word-aligned, so the byte address bits are ignored, as the interface guide states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the bridge starts an access in the setup phase on apb_psel, and apb_pready can rise only after the core's handshake, several APB cycles later, so the access phase needs no separate qualifier"
