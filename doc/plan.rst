@@ -105,6 +105,17 @@ the specification's limits at RTL freeze. The project's own script measures
 utilization over the core less the keep-out, and the sign-off command's
 figure, which divides by the whole core, is reported beside it.
 
+The first synthesis at LANES = 4 gave 63,968 cells, 20% under the planned
+80,000, with 15,941 registers, because LANES cannot rise above 4. Routed with
+scan flops, the trunk and repair buffers, cells, taps and SRAMs take 26,040
+um², so a first layout on 277 x 173 um landed at 56.6%. A trial route on
+265 x 166 um (43,990 um², 1.60:1) landed at 61.8%, and that is the outline
+(run records "First whole sign-off" and "Outline for 62% utilization").
+The columns below are the estimate's. The floorplan script places equal lane
+columns, each a 16.72 um TX stack, a 12 um channel, a 16.72 um RX stack and
+a 4 um gap, and leaves the rest of the width to the control and tables
+regions.
+
 Columns
 ~~~~~~~
 
