@@ -70,6 +70,22 @@ report_checks -path_delay max -to [get_pins {g_lane_gate*3*u_icg/ENA}] -format f
 report_checks -path_delay max -to [get_pins *u_icg/ENA] -group_path_count 5 -format end -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_finish_electrical.txt
 
+# Fail on negative slack in any scene unless signoff/pending lists slack
+set slack_listed 0
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  set slack_listed [regexp -line {^finfoot_ssc:slack} [read $channel]]
+  close $channel
+}
+foreach scene $scenes {
+  foreach side {max min} {
+    set worst [lindex [scene_slack $scene $side] 0]
+    if {$worst < 0 && !$slack_listed} {
+      lappend faults "$side slack $worst ps in $scene"
+    }
+  }
+}
+
 # Fail on any check, now that the views are there to be looked at
 if {[llength $faults]} {
   puts "finish: FAIL, [join $faults {; }]"

@@ -142,3 +142,15 @@ use the kit's RVT behavioural models, renamed for LVT and SLVT, with no
 delays, and the SRAM models with plain writes, so the scan shift shows the
 chains' order and polarity but not their timing. Scan shift timing is left
 to sign-off's scan mode.
+
+Slack gate of the finish stage
+------------------------------
+
+The finish stage now fails on negative setup or hold slack in any scene
+unless ``signoff/pending`` lists ``finfoot_ssc:slack``. With the bound raised
+to 100 ps in a scratch copy it failed as it should::
+
+    finish: FAIL, max slack 17.135 ps in func_ss; min slack 19.522 ps in func_ss;
+    min slack 2.621 ps in func_ff; ...
+
+With the real bound it passed on the same database.
