@@ -278,6 +278,147 @@ region's east edge, and its net is routed on M6 and M7 with repeaters. The
 enable to lane 3 is the known risk of the trunk, and every run reports its
 slack by name.
 
+Clock tree as routed
+~~~~~~~~~~~~~~~~~~~~
+
+``make clock-report`` measures the tree on the routed database and its SPEF,
+in one timing session for each of SS, TT and FF with that corner's views
+alone, under the functional constraints with propagated clocks. It holds the
+three clock targets at SS on the late arrival at each pin without derates,
+and shows every figure again with the early derate of 0.95 and the late
+derate of 1.05 on cells and nets, as sign-off applies them. It fails on a
+missed target, on a region or clock pin that it cannot find, on a gate enable
+without a timed path and on any input that it cannot read completely.
+
+The table below is the clock report on the routed layout of commit
+``a3d0758``, at SS, with the extracted parasitics of the routed database,
+without and with the 5% derate. The derated insertion takes the early arrival
+at 0.95 for the earliest pin and the late arrival at 1.05 for the latest pin.
+The derated skew is their difference with no credit for the common trunk, so
+it bounds the skew rather than measuring one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Pins
+     - Trunk (ps)
+     - Trunk, derated (ps)
+     - Insertion (ps)
+     - Insertion, derated (ps)
+     - Skew (ps)
+     - Skew, derated (ps)
+   * - control
+     - 1770
+     - 165.8
+     - 152.5 to 174.1
+     - 348.9 to 358.9
+     - 320.8 to 376.9
+     - 10.0
+     - 56.1
+   * - tables
+     - 998
+     - 165.7
+     - 152.4 to 173.9
+     - 354.5 to 361.2
+     - 324.0 to 379.3
+     - 6.7
+     - 55.2
+   * - lane0
+     - 3230
+     - 165.9
+     - 152.6 to 174.2
+     - 357.8 to 367.1
+     - 324.0 to 385.4
+     - 9.3
+     - 61.5
+   * - lane1
+     - 3230
+     - 167.8
+     - 154.1 to 176.2
+     - 356.5 to 366.1
+     - 322.6 to 384.4
+     - 9.6
+     - 61.9
+   * - lane2
+     - 3230
+     - 167.1
+     - 153.5 to 175.5
+     - 354.4 to 364.8
+     - 322.9 to 383.1
+     - 10.4
+     - 60.1
+   * - lane3
+     - 3230
+     - 168.1
+     - 154.4 to 176.5
+     - 348.0 to 355.5
+     - 315.6 to 373.3
+     - 7.5
+     - 57.7
+   * - core domain
+     - 15688
+     -
+     -
+     - 348.0 to 367.1
+     - 315.6 to 385.4
+     - 19.1
+     - 69.9
+
+Every target is met without the derate. With the late derate the latest
+lane 0 flop reads 385.4 ps, which is over the 380 ps limit. The SRAM clock
+pins take their input capacitance from the SRAMs' typical view, so their
+arrivals are estimates.
+
+The flow's own clock report and sign-off take each pin's insertion midway
+between its derated early and late arrival. The early arrival uses the lower
+end of every clock input's capacitance range in the Liberty views, which puts
+it 3 to 5% below the late arrival even without derates. The midpoint
+therefore reads about 9 ps lower, 340.9 to 358.2 ps on this layout with a
+mean of 350.5 ps. Sign-off extracts the parasitics again and reads the mean
+2.7 ps lower, at 347.8 ps. The targets are held on the late arrival, because
+it bounds the latest edge.
+
+The gate enables below are timed in the functional mode at SS with the
+derates. The worst path to every gate's enable starts at the core reset
+synchronizer, which opens every gate during reset, and not at the enable
+flop. At FF the hold slack from the enable flops is 187.5 ps or more, and in
+the scan mode every enable keeps more than 9.4 ns of setup slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Launch flop
+     - Setup slack (ps)
+     - Hold slack (ps)
+     - Worst setup slack to the enable (ps)
+   * - tables
+     - ``u_gate_ctrl.tables_enable_q$_SDFF_PP1_``
+     - 161.1
+     - 405.1
+     - 144.4, from ``u_core_reset.stage2$_DFF_PN0_``
+   * - lane0
+     - ``u_gate_ctrl.enable_q[0]$_SDFF_PP1_``
+     - 224.5
+     - 359.1
+     - 127.3, from ``u_core_reset.stage2$_DFF_PN0_``
+   * - lane1
+     - ``u_gate_ctrl.enable_q[1]$_SDFF_PP1_``
+     - 193.5
+     - 369.8
+     - 127.1, from ``u_core_reset.stage2$_DFF_PN0_``
+   * - lane2
+     - ``u_gate_ctrl.enable_q[2]$_SDFF_PP1_``
+     - 177.7
+     - 401.0
+     - 131.4, from ``u_core_reset.stage2$_DFF_PN0_``
+   * - lane3
+     - ``u_gate_ctrl.enable_q[3]$_SDFF_PP1_``
+     - 225.7
+     - 342.1
+     - 113.6, from ``u_core_reset.stage2$_DFF_PN0_``
+
 Servo latency
 -------------
 

@@ -1,28 +1,42 @@
 # Clock tree report
 
 source flow/settings.tcl
-source flow/libraries.tcl
 
+set corner $::env(CLOCK_CORNER)
 set database $::env(CLOCK_DB)
+set spef $::env(CLOCK_SPEF)
 set table_file $::env(CLOCK_TABLE)
-puts "clock report: reading $database"
-read_db $database
-read_sdc constraints/func.sdc
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-
-set block [ord::get_db_block]
-set hold [expr {$::env(CLOCK_HOLD) eq "1"}]
-set failures {}
+set excerpt_file [expr {[info exists ::env(CLOCK_EXCERPT)] ? $::env(CLOCK_EXCERPT) : ""}]
+set platform $::env(PLATFORM_DIR)
+set held [expr {$corner eq "SS"}]
+set faults {}
 set misses {}
 
-# Limits in ps
+# Set the limits in ps, which hold at SS without derates
 set trunk_min 150.0
 set trunk_max 190.0
 set insertion_max 380.0
 set skew_max 60.0
 
-# Read a SPEF if given, else extract a routed layout or estimate a placed one
+proc progress {text} {
+  global corner
+  puts "clock report $corner: $text"
+}
+
+# Read this corner's views and no other, and the SRAMs' single view
+progress "Liberty of the $corner corner"
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+
+# Read the routed database
+progress "reading $database"
+read_db $database
+set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -30,264 +44,442 @@ foreach net [$block getNets] {
     break
   }
 }
-set spef [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
-if {$spef ne "" && !$routed} {
-  puts "clock report: $database has no routed wires, so the SPEF is left aside"
-}
-if {$spef ne "" && $routed} {
-  read_spef $spef
-  set parasitics "SPEF [file tail $spef]"
-} elseif {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  set parasitics "extraction with rcx_patterns.rules"
-} else {
-  estimate_parasitics -placement
-  set parasitics "placement estimate, no routed wires"
-}
-puts "clock report: parasitics from $parasitics"
-
-# Find the five regional gates and the ungated stage
-set taps [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {$name eq "u_free_stage.u_buf"} {
-    dict set taps $name control
-  } elseif {$name eq "u_tables_gate.u_icg"} {
-    dict set taps $name tables
-  } elseif {[regexp {^g_lane_gate\\?\[(\d+)\\?\]\.u_gate\.u_icg$} $name -> lane]} {
-    dict set taps $name lane$lane
-  }
-}
-set regions [lsort [dict values $taps]]
-puts "clock report: taps found for [join $regions {, }]"
-if {[dict size $taps] != $lanes + 2} {
-  lappend misses "[dict size $taps] taps found, [expr {$lanes + 2}] planned"
+if {!$routed} {
+  lappend faults "$database has no routed wires"
 }
 
-# Walk up from a pin through buffers and inverters to its tap. Return the
-# tap's region, or none, and the cells passed.
-proc trace_to_tap {iterm} {
-  global taps
-  set passed {}
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return [list none $passed]
-    }
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver $pin
-      }
-    }
-    if {$driver eq ""} {
-      return [list none $passed]
-    }
-    set inst [$driver getInst]
-    if {[dict exists $taps [$inst getName]]} {
-      return [list [dict get $taps [$inst getName]] $passed]
-    }
-    set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-    if {[llength $inputs] != 1} {
-      return [list none $passed]
-    }
-    lappend passed $inst
-    set iterm [lindex $inputs 0]
-  }
-  return [list none $passed]
+# Read its parasitics. A driver left without them must have no load,
+# because the timer would take such a net as ideal.
+progress "reading $spef"
+read_spef $spef
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  lappend faults "no parasitic annotation summary from the timer"
 }
-
-proc tap_input {name region} {
-  set inst [[ord::get_db_block] findInst $name]
-  return [$inst findITerm [expr {$region eq "control" ? "A" : "CLK"}]]
-}
-
-# Time lane 3's gate enable, the known risk, with the derates
-set enable_slack ""
-set enable_paths [dict create]
-dict for {name region} $taps {
-  if {$region ne "lane3"} {
+set bare {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+/\S+)$} $line -> name]} {
     continue
   }
-  set enable_pin [sta::db_to_sta_pin [[$block findInst $name] findITerm ENA]]
-  foreach path [find_timing_paths -to $enable_pin -path_delay max -endpoint_path_count 8 -unique_paths_to_endpoint -sort_by_slack] {
-    set start [get_property $path startpoint]
-    set start_name [get_property $start full_name]
-    if {[get_property $start is_port] || [dict exists $enable_paths $start_name]} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend bare $name
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend bare $name
+  }
+}
+if {[llength $bare]} {
+  lappend faults "[llength $bare] loaded nets without parasitics in $spef, first at [lindex $bare 0]"
+}
+progress "[expr {[info exists unannotated] ? $unannotated : "?"}] drivers without parasitics, [llength $bare] of them loaded"
+
+# Read the functional constraints, with port budgets counted from the tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Name the taps: the matched stage of the ungated branch and the five
+# regional gates, with their clock input and output
+set taps [list control u_free_stage.u_buf A Y tables u_tables_gate.u_icg CLK GCLK]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend taps lane$lane "g_lane_gate\[$lane\].u_gate.u_icg" CLK GCLK
+}
+
+# Collect the register and SRAM clock pins of each clock
+set clock_pins [dict create]
+foreach clock {core_clk bcn_clk apb_pclk} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set clock_pins [get_full_name $pin] $clock
+  }
+}
+
+# Walk down from a pin through buffers and inverters. Return the tree cells
+# passed and the pins where the walk stops.
+proc tree_below {start} {
+  set cells {}
+  set ends {}
+  set outputs [list $start]
+  for {set index 0} {$index < [llength $outputs]} {incr index} {
+    set net [get_nets -quiet -of_objects [lindex $outputs $index]]
+    if {$net eq ""} {
       continue
     }
-    dict set enable_paths $start_name [get_property $path slack]
-    puts [format "clock report: lane 3 gate enable path from %s, slack %.1f ps" $start_name [get_property $path slack]]
-    if {$enable_slack eq ""} {
-      set enable_slack [get_property $path slack]
-      set enable_start $start_name
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_lib_cells -quiet -of_objects $cell]
+      if {$master ne "" && ([get_property $master is_buffer] || [get_property $master is_inverter])} {
+        lappend cells [get_full_name $cell]
+        lappend outputs [get_pins -of_objects $cell -filter "direction == output"]
+      } else {
+        lappend ends $pin
+      }
     }
   }
-}
-if {$enable_slack eq ""} {
-  lappend failures "no timed path from a register to lane 3's gate enable"
-} else {
-  report_checks -path_delay max -from [get_pins $enable_start] -to $enable_pin -digits 1
+  return [list $cells $ends]
 }
 
-# Late arrivals with the 5% derate, shown beside the held figures
-set pins [all_registers -clock core_clk -clock_pins]
-if {[llength $pins] == 0} {
-  lappend failures "no register clock pin on core_clk"
+# Return the early and late rising arrival at a pin in ps
+proc arrivals {pin} {
+  return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+# Trace each tap's tree, and read the trunk arrival with the 5% derates
+# that the constraints set
+progress "tracing the trunk's taps and their trees"
+set trunk [dict create]
+set sinks [dict create]
+set tree_cells [dict create]
+set reached [dict create]
+foreach {region name input output} $taps {
+  set input_pin [get_pins -quiet "$name/$input"]
+  set output_pin [get_pins -quiet "$name/$output"]
+  if {$input_pin eq "" || $output_pin eq ""} {
+    lappend faults "no tap $name for the $region region"
+    continue
+  }
+  dict set trunk $region [list $name $input_pin [arrivals $input_pin]]
+  lassign [tree_below $output_pin] cells ends
+  dict set tree_cells $region [llength $cells]
+  set pins {}
+  set strays {}
+  foreach pin $ends {
+    set pin_name [get_full_name $pin]
+    if {[dict exists $clock_pins $pin_name] && [dict get $clock_pins $pin_name] eq "core_clk"} {
+      lappend pins $pin
+      dict set reached $pin_name $region
+    } else {
+      lappend strays $pin_name
+    }
+  }
+  if {[llength $strays]} {
+    lappend faults "[llength $strays] pins below the $region tap are not core_clk register or SRAM clock pins, first [lindex $strays 0]"
+  }
+  if {![llength $pins]} {
+    lappend faults "no clock pin below the $region tap"
+  }
+  if {![llength $cells]} {
+    lappend faults "no tree below the $region tap"
+  }
+  dict set sinks $region $pins
+  progress [format "%-8s %-30s %5d pins, %3d tree cells" $region $name [llength $pins] [llength $cells]]
+}
+set lost {}
+dict for {pin_name clock} $clock_pins {
+  if {$clock eq "core_clk" && ![dict exists $reached $pin_name]} {
+    lappend lost $pin_name
+  }
+}
+if {[llength $lost]} {
+  lappend faults "[llength $lost] core_clk clock pins under no tap, first [lindex $lost 0]"
+}
+set sram_count 0
+foreach inst [$block getInsts] {
+  incr sram_count [[$inst getMaster] isBlock]
+}
+
+# Read the arrivals and slew of every pin, first with the derates
+proc read_pins {pins} {
+  global faults
+  set values {}
+  foreach pin $pins {
+    if {![string is double -strict [get_property $pin arrival_max_rise]]} {
+      lappend faults "no clock arrival at [get_full_name $pin]"
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set macro [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+    lappend values [list [get_full_name $pin] {*}[arrivals $pin] $slew $macro]
+  }
+  return $values
 }
 set derated [dict create]
-foreach pin $pins {
-  dict set derated [get_property $pin full_name] [get_property $pin arrival_max_rise]
+dict for {region pins} $sinks {
+  dict set derated $region [read_pins $pins]
 }
-dict for {name region} $taps {
-  dict set derated $region [get_property [sta::db_to_sta_pin [tap_input $name $region]] arrival_max_rise]
-}
-
-# Hold the figures at SS without the derates, as the tree is built
-unset_timing_derate
-puts "clock report: held figures at SS without the 5% derates; late derated figures in brackets"
-
-# Trunk arrival at each tap's clock input
-puts "clock report: trunk arrival at the taps"
-set trunk_rows {}
-dict for {name region} $taps {
-  set input [tap_input $name $region]
-  set arrival [get_property [sta::db_to_sta_pin $input] arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    lappend failures "no clock arrival at $name"
-    continue
-  }
-  set stages [llength [lindex [trace_to_tap $input] 1]]
-  set ok [expr {$arrival >= $trunk_min && $arrival <= $trunk_max}]
-  if {!$ok} {
-    lappend misses "trunk arrival at $region [format %.1f $arrival] ps, outside $trunk_min to $trunk_max"
-  }
-  lappend trunk_rows [list $region $stages $arrival [dict get $derated $region] $ok]
-  puts [format "  %-8s %-34s %2d stages %6.1f ps (%6.1f) %s" $region $name $stages $arrival \
-    [dict get $derated $region] [expr {$ok ? "" : "OUTSIDE"}]]
+set other_pins [dict create]
+foreach clock {bcn_clk apb_pclk} {
+  dict set other_pins $clock [all_registers -clock $clock -clock_pins]
+  dict set derated $clock [read_pins [dict get $other_pins $clock]]
 }
 
-# Insertion delay at every flop and macro clock pin of core_clk, by tap
-puts "clock report: insertion delay at the core_clk register and macro pins"
-set region_of_net [dict create]
-set buffers [dict create]
-set arrivals [dict create]
-foreach pin $pins {
-  set name [get_property $pin full_name]
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    lappend failures "$name has no clock net"
-    continue
+# Time the gate enables of one mode: setup and hold from the control-region
+# flop that drives each gate, and the worst register path to the enable pin
+proc enable_rows {mode} {
+  global lanes faults
+  set rows {}
+  set gates [list tables u_gate_ctrl.tables_enable_q* u_tables_gate.u_icg]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    lappend gates lane$lane "u_gate_ctrl.enable_q\[$lane\]*" "g_lane_gate\[$lane\].u_gate.u_icg"
   }
-  if {![dict exists $region_of_net $net]} {
-    lassign [trace_to_tap $iterm] region passed
-    dict set region_of_net $net $region
-    foreach inst $passed {
-      dict set buffers $region $inst 1
+  foreach {region flop gate} $gates {
+    set launch [get_pins -quiet "$flop/CLK"]
+    set enable [get_pins -quiet "$gate/ENA"]
+    if {[llength $launch] != 1 || [llength $enable] != 1} {
+      lappend faults "$mode: [llength $launch] flops $flop and [llength $enable] enable pins of $gate"
+      continue
     }
+    set slacks {}
+    foreach side {max min} {
+      set paths [find_timing_paths -from $launch -to $enable -path_delay $side]
+      if {![llength $paths]} {
+        lappend faults "$mode: no timed $side path from $flop to $gate/ENA"
+        lappend slacks ""
+      } else {
+        lappend slacks [get_property [lindex $paths 0] slack]
+      }
+    }
+    set worst_start ""
+    set worst_slack ""
+    foreach path [find_timing_paths -to $enable -path_delay max -endpoint_path_count 8 -unique_paths_to_endpoint -sort_by_slack] {
+      set start [get_property $path startpoint]
+      if {![get_property $start is_port]} {
+        set worst_start [get_full_name [get_cells -of_objects $start]]
+        set worst_slack [get_property $path slack]
+        break
+      }
+    }
+    lappend rows [list $region $mode [get_full_name [get_cells -of_objects $launch]] {*}$slacks $worst_start $worst_slack]
+    progress [format "%s %-7s enable setup %s ps, hold %s ps; worst setup %s ps from %s" $mode $region \
+      {*}[lmap value [concat $slacks $worst_slack] {expr {$value eq "" ? "none" : [format %.1f $value]}}] $worst_start]
   }
-  set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
-    lappend failures "no clock arrival at $name"
-    continue
-  }
-  dict lappend arrivals [dict get $region_of_net $net] [list $arrival $name]
+  return $rows
 }
-if {[dict exists $arrivals none]} {
-  set orphans [dict get $arrivals none]
-  lappend misses "[llength $orphans] clock pins reach no tap, first [lindex $orphans 0 1]"
+set enables {}
+if {$corner in {SS FF}} {
+  set enables [enable_rows func]
 }
 
-# Spread per region and across the domain
+# Read the arrivals again without the derates, which the targets are held on
+unset_timing_derate
+set nominal [dict create]
+dict for {region pins} $sinks {
+  dict set nominal $region [read_pins $pins]
+}
+foreach clock {bcn_clk apb_pclk} {
+  dict set nominal $clock [read_pins [dict get $other_pins $clock]]
+}
+dict for {region entry} $trunk {
+  lassign $entry name pin
+  dict set trunk $region [linsert $entry end [arrivals $pin]]
+}
+
+# Reduce a group of pins to its figures: count, SRAMs, earliest and latest
+# late arrival without derates, worst slew, the earliest early and latest
+# late arrival with them, and the range and mean of the midpoints
+proc spread {plain late_derated} {
+  set late [lmap entry $plain {lindex $entry 2}]
+  set slews [lmap entry $plain {lindex $entry 3}]
+  set srams [tcl::mathop::+ 0 {*}[lmap entry $plain {lindex $entry 4}]]
+  set early_derated [lmap entry $late_derated {lindex $entry 1}]
+  set late_derated [lmap entry $late_derated {lindex $entry 2}]
+  set middle [lmap low $early_derated high $late_derated {expr {($low + $high) / 2}}]
+  return [list [llength $plain] $srams \
+    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] [tcl::mathfunc::max {*}$slews] \
+    [tcl::mathfunc::min {*}$early_derated] [tcl::mathfunc::max {*}$late_derated] \
+    [tcl::mathfunc::min {*}$middle] [tcl::mathfunc::max {*}$middle] \
+    [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]]
+}
+
+# Hold the trunk at the regional gates
+set trunk_rows {}
+dict for {region entry} $trunk {
+  lassign $entry name pin derated_pair plain_pair
+  lassign $derated_pair early_derated late_derated
+  set late [lindex $plain_pair 1]
+  set gate [expr {$region ne "control"}]
+  set met [expr {$late >= $trunk_min && $late <= $trunk_max}]
+  if {$held && $gate && !$met} {
+    lappend misses "trunk arrival at $region [format %.1f $late] ps, outside $trunk_min to $trunk_max"
+  }
+  lappend trunk_rows [list $region $name $late $early_derated $late_derated \
+    [expr {!$gate ? "not a gate" : !$held ? "not held" : $met ? "yes" : "no"}]]
+}
+
+# Hold insertion and skew by region and across the domain
 set region_rows {}
-set domain {}
-foreach region $regions {
-  if {![dict exists $arrivals $region]} {
-    lappend failures "no clock pin under the $region tap"
+set domain_plain {}
+set domain_derated {}
+dict for {region pins} $sinks {
+  if {![llength $pins]} {
     continue
   }
-  set sorted [lsort -real -index 0 [dict get $arrivals $region]]
-  lassign [lindex $sorted 0] low low_pin
-  lassign [lindex $sorted end] high high_pin
-  lappend domain [lindex $sorted 0] [lindex $sorted end]
-  set late_high [tcl::mathfunc::max {*}[lmap entry $sorted {dict get $derated [lindex $entry 1]}]]
-  set tree_cells [expr {[dict exists $buffers $region] ? [dict size [dict get $buffers $region]] : 0}]
-  set ok [expr {$high <= $insertion_max && $tree_cells > 0}]
-  if {$high > $insertion_max} {
-    lappend misses "insertion up to [format %.1f $high] ps in $region at $high_pin, over $insertion_max"
+  set plain [dict get $nominal $region]
+  set figures [spread $plain [dict get $derated $region]]
+  lassign $figures count srams low high slew low_derated high_derated
+  set met [expr {$high <= $insertion_max}]
+  if {$held && !$met} {
+    set latest [lindex [lsort -real -index 2 $plain] end 0]
+    lappend misses "insertion up to [format %.1f $high] ps in $region at $latest, over $insertion_max"
   }
-  if {$tree_cells == 0} {
-    lappend misses "no tree below the $region tap"
-  }
-  lappend region_rows [list $region [llength $sorted] $tree_cells $low $high [expr {$high - $low}] $late_high $ok]
-  puts [format "  %-8s %5d pins %4d tree cells  min %6.1f max %6.1f (%6.1f) spread %5.1f ps %s" \
-    $region [llength $sorted] $tree_cells $low $high $late_high [expr {$high - $low}] [expr {$ok ? "" : "OVER"}]]
-  puts "           latest $high_pin"
+  lappend region_rows [list $region [dict get $tree_cells $region] {*}$figures [expr {!$held ? "not held" : $met ? "yes" : "no"}]]
+  set domain_plain [concat $domain_plain $plain]
+  set domain_derated [concat $domain_derated [dict get $derated $region]]
 }
-set skew ""
-if {[llength $domain]} {
-  set domain [lsort -real -index 0 $domain]
-  lassign [lindex $domain 0] low low_pin
-  lassign [lindex $domain end] high high_pin
-  set skew [expr {$high - $low}]
-  puts [format "clock report: core domain skew %.1f ps, from %s to %s" $skew $low_pin $high_pin]
-  if {$skew > $skew_max} {
-    lappend misses "core domain skew [format %.1f $skew] ps, over $skew_max"
+set domain ""
+if {[llength $domain_plain]} {
+  set domain [spread $domain_plain $domain_derated]
+  lassign $domain count srams low high
+  if {$held && $high - $low > $skew_max} {
+    lappend misses "core domain skew [format %.1f [expr {$high - $low}]] ps, over $skew_max"
   }
+  if {$srams != $sram_count} {
+    lappend faults "$srams of the $sram_count SRAM clock pins are below a tap"
+  }
+  progress [format "core domain %d pins, insertion %.1f to %.1f ps, skew %.1f ps without derates" \
+    $count $low $high [expr {$high - $low}]]
+}
+set other_rows {}
+foreach clock {bcn_clk apb_pclk} {
+  if {![llength [dict get $nominal $clock]]} {
+    lappend faults "no register clock pin on $clock"
+    continue
+  }
+  lappend other_rows [list $clock {*}[spread [dict get $nominal $clock] [dict get $derated $clock]]]
 }
 
-# Table for the documents
+# Time the enables in scan mode last, because its constraints replace the
+# functional ones
+if {$corner in {SS FF}} {
+  read_sdc -mode scan constraints/scan.sdc
+  set_propagated_clock [all_clocks]
+  set enables [concat $enables [enable_rows scan]]
+}
+
+# Write the plain text tables of this corner
+set conditions [dict get {SS "0.63 V, 100 C" TT "0.70 V, 25 C" FF "0.77 V, 0 C"} $corner]
 set out [open $table_file w]
-puts $out "Clock tree of [file tail $database] at SS, with parasitics from $parasitics."
-puts $out "Arrivals are without the 5% derates; the late derated figure is in the last column."
+puts $out "Corner $corner ($conditions), parasitics [file tail $spef] of [file tail $database],\
+  derate none on the main figures, early 0.95 and late 1.05 on cells and nets in the derated (D.) columns"
 puts $out ""
-puts $out "======== ====== ============= ============== ====="
-puts $out "Tap      Stages Arrival (ps)  Derated (ps)   Met"
-puts $out "======== ====== ============= ============== ====="
+puts $out "Trunk arrival at the taps (ps)"
+set rule [string repeat - 96]
+puts $out $rule
+puts $out [format "%-8s %-34s %9s %15s %15s  %s" Tap Cell Arrival "Derated early" "Derated late" "Within $trunk_min to $trunk_max"]
+puts $out $rule
 foreach row $trunk_rows {
-  lassign $row region stages arrival late ok
-  puts $out [format "%-8s %6d %13.1f %14.1f %s" $region $stages $arrival $late [expr {$ok ? "yes" : "no"}]]
+  puts $out [format "%-8s %-34s %9.1f %15.1f %15.1f  %s" {*}$row]
 }
-puts $out "======== ====== ============= ============== ====="
+puts $out $rule
 puts $out ""
-puts $out "======== ===== ========== ======== ======== =========== ============== ====="
-puts $out "Region   Pins  Tree cells Min (ps) Max (ps) Spread (ps) Derated max    Met"
-puts $out "======== ===== ========== ======== ======== =========== ============== ====="
+puts $out "Insertion at flop and SRAM clock pins of core_clk (ps)"
+set rule [string repeat - 137]
+puts $out $rule
+puts $out [format "%-8s %10s %5s %5s %9s %9s %7s %7s %10s %10s %8s  %s" Region "Tree cells" Pins SRAMs Earliest Latest Skew Slew \
+  "D.earliest" "D.latest" "D.skew" "At most $insertion_max"]
+puts $out $rule
 foreach row $region_rows {
-  lassign $row region count cells low high spread late ok
-  puts $out [format "%-8s %5d %10d %8.1f %8.1f %11.1f %14.1f %s" $region $count $cells $low $high $spread $late \
-    [expr {$ok ? "yes" : "no"}]]
+  lassign $row region cells count srams low high slew low_derated high_derated - - - verdict
+  puts $out [format "%-8s %10d %5d %5d %9.1f %9.1f %7.1f %7.1f %10.1f %10.1f %8.1f  %s" $region $cells $count $srams $low $high \
+    [expr {$high - $low}] $slew $low_derated $high_derated [expr {$high_derated - $low_derated}] $verdict]
 }
-puts $out "======== ===== ========== ======== ======== =========== ============== ====="
+puts $out $rule
+if {$domain ne ""} {
+  lassign $domain count srams low high slew low_derated high_derated middle_low middle_high middle_mean
+  puts $out [format "%-8s %10s %5d %5d %9.1f %9.1f %7.1f %7.1f %10.1f %10.1f %8.1f  %s" core "" $count $srams $low $high \
+    [expr {$high - $low}] $slew $low_derated $high_derated [expr {$high_derated - $low_derated}] \
+    [expr {!$held ? "not held" : $high - $low <= $skew_max ? "skew within $skew_max" : "skew over $skew_max"}]]
+  puts $out $rule
+  puts $out [format "Midpoint of the derated early and late arrival at each pin, as the flow's report and sign-off\
+    take it: %.1f to %.1f ps, mean %.1f ps." \
+    $middle_low $middle_high $middle_mean]
+}
 puts $out ""
-puts $out "Limits: trunk arrival $trunk_min to $trunk_max ps, insertion at most $insertion_max ps, skew at most $skew_max ps."
-if {$skew ne ""} {
-  puts $out [format "Core domain skew: %.1f ps." $skew]
+puts $out "Earliest, latest and skew use the late arrival without derates. The derated (D.) columns take the\
+  early arrival at 0.95 for the earliest and the late arrival at 1.05 for the latest, with no common-path credit."
+puts $out ""
+puts $out "Other clocks (ps)"
+set rule [string repeat - 74]
+puts $out $rule
+puts $out [format "%-9s %5s %9s %9s %7s %7s %10s %10s %8s" Clock Pins Earliest Latest Skew Slew "D.earliest" "D.latest" "D.skew"]
+puts $out $rule
+foreach row $other_rows {
+  lassign $row clock count - low high slew low_derated high_derated
+  puts $out [format "%-9s %5d %9.1f %9.1f %7.1f %7.1f %10.1f %10.1f %8.1f" $clock $count $low $high [expr {$high - $low}] \
+    $slew $low_derated $high_derated [expr {$high_derated - $low_derated}]]
 }
-dict for {start slack} $enable_paths {
-  puts $out [format "Lane 3 gate enable from %s: %.1f ps of slack, with the derates." $start $slack]
+puts $out $rule
+if {[llength $enables]} {
+  puts $out ""
+  puts $out "Gate enable slack with the derates (ps)"
+  set rule [string repeat - 120]
+  puts $out $rule
+  puts $out [format "%-8s %-5s %-38s %7s %7s  %-38s %7s" Gate Mode "Launch flop" Setup Hold "Worst register to the enable" Setup]
+  puts $out $rule
+  foreach row $enables {
+    lassign $row region mode flop setup hold start worst
+    puts $out [format "%-8s %-5s %-38s %7s %7s  %-38s %7s" $region $mode $flop \
+      {*}[lmap value [list $setup $hold] {expr {$value eq "" ? "none" : [format %.1f $value]}}] \
+      $start [expr {$worst eq "" ? "none" : [format %.1f $worst]}]]
+  }
+  puts $out $rule
 }
-close $out
-puts "clock report: table in $table_file"
-
-# Fail on a figure that can't be read, and on a miss where held
-foreach failure $failures {
-  puts "clock report: $failure"
+puts $out ""
+foreach fault $faults {
+  puts $out "Fault: $fault"
 }
 foreach miss $misses {
-  puts "clock report: $miss"
+  puts $out "Miss: $miss"
 }
-if {[llength $failures]} {
-  puts "CLOCK REPORT FAIL: [llength $failures] figures could not be read"
+puts $out "Corner $corner: [llength $faults] faults, [llength $misses] misses[expr {$held ? "" : ", targets not held at this corner"}]"
+puts $out ""
+close $out
+
+# Write the excerpt of the slow corner for the documents, from a clean
+# reading only
+proc list_row {out cells} {
+  puts $out "   * - [lindex $cells 0]"
+  foreach cell [lrange $cells 1 end] {
+    puts $out [string trimright "     - $cell"]
+  }
+}
+proc range {low high} {
+  return [format "%.1f to %.1f" $low $high]
+}
+if {$excerpt_file ne "" && $domain ne "" && ![llength $faults]} {
+  set out [open $excerpt_file w]
+  puts $out ".. list-table::"
+  puts $out "   :header-rows: 1"
+  puts $out ""
+  list_row $out {Region Pins "Trunk (ps)" "Trunk, derated (ps)" "Insertion (ps)" "Insertion, derated (ps)" \
+    "Skew (ps)" "Skew, derated (ps)"}
+  foreach row $region_rows {
+    lassign $row region - count - low high - low_derated high_derated
+    lassign [lsearch -index 0 -inline $trunk_rows $region] - - trunk_late trunk_early trunk_derated
+    list_row $out [list $region $count [format %.1f $trunk_late] [range $trunk_early $trunk_derated] [range $low $high] \
+      [range $low_derated $high_derated] [format %.1f [expr {$high - $low}]] [format %.1f [expr {$high_derated - $low_derated}]]]
+  }
+  lassign $domain count - low high - low_derated high_derated
+  list_row $out [list "core domain" $count "" "" [range $low $high] [range $low_derated $high_derated] \
+    [format %.1f [expr {$high - $low}]] [format %.1f [expr {$high_derated - $low_derated}]]]
+  puts $out ""
+  puts $out ".. list-table::"
+  puts $out "   :header-rows: 1"
+  puts $out ""
+  list_row $out {Gate "Launch flop" "Setup slack (ps)" "Hold slack (ps)" "Worst setup slack to the enable (ps)"}
+  foreach row $enables {
+    lassign $row region mode flop setup hold start worst
+    if {$mode eq "func"} {
+      list_row $out [list $region "``$flop``" [format %.1f $setup] [format %.1f $hold] \
+        "[format %.1f $worst], from ``$start``"]
+    }
+  }
+  close $out
+  progress "excerpt in $excerpt_file"
+}
+
+# Give the verdict of this corner
+foreach fault $faults {
+  progress "fault: $fault"
+}
+foreach miss $misses {
+  progress "miss: $miss"
+}
+progress "table in $table_file"
+if {[llength $faults] || [llength $misses]} {
+  progress "FAIL, [llength $faults] faults and [llength $misses] misses"
   exit 1
 }
-if {!$hold} {
-  puts "clock report: figures for comparison, not held"
-  exit 0
-}
-if {[llength $misses]} {
-  puts "CLOCK REPORT FAIL: [llength $misses] misses"
-  exit 1
-}
-puts "CLOCK REPORT PASS"
+progress "done"
