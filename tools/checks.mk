@@ -10,8 +10,6 @@ CHECKS_SIMULATE = poppy sim --threads $(CHECKS_THREADS) --seed 1
 LAST_DB ?= $(firstword $(wildcard $(addprefix $(CHECKS_PNR)/,7_finish.odb 6_route.odb 5_cts.odb 4_place.odb)))
 ROUTED_DB ?= $(firstword $(wildcard $(addprefix $(CHECKS_PNR)/,7_finish.odb 6_route.odb)))
 PLACED_DB ?= $(CHECKS_PNR)/4_place.odb
-CLOCK_DBS ?= $(wildcard $(addprefix $(CHECKS_PNR)/,5_cts.odb 6_route.odb))
-CLOCK_SPEF ?=
 SCAN_DB ?= $(PLACED_DB)
 
 # Netlist of the last database, or one given
@@ -33,21 +31,47 @@ checks-netlist:
 	@NETLIST_DB=$(LAST_DB) NETLIST_FILE=$(CHECKS_DIR)/netlist.v $(CHECKS_LAYOUT) scripts/write_netlist.tcl 2>&1 \
 	  | $(PROGRESS) '^(write netlist|Error)'; test $${PIPESTATUS[0]} -eq 0
 
-# Clock tree at SS: trunk arrival, insertion by region, skew, lane 3 enable.
-# The last database, the routed one where it exists, is held to the limits.
+# Clock tree of the routed database at SS, TT and FF, one laypnr session for
+# each corner with that corner's views alone. The report goes to
+# CLOCK_REPORT_DIR, the sessions' logs and tables to CLOCK_LOG_DIR.
+CLOCK_DB ?= $(CHECKS_PNR)/7_finish.odb
+CLOCK_SPEF ?= $(CHECKS_PNR)/7_finish.spef
+CLOCK_REPORT_DIR ?= $(CHECKS_DIR)
+CLOCK_LOG_DIR ?= $(CHECKS_DIR)/clock
+CLOCK_CORNERS := SS TT FF
+CLOCK_REPORT := $(CLOCK_REPORT_DIR)/finfoot_ssc_clock.rpt
+CLOCK_EXCERPT := $(CLOCK_REPORT_DIR)/finfoot_ssc_clock_ss.rst
+
+# Every warning or error in a session's log fails the report, except the
+# notice that the scan mode starts from empty constraints
+CLOCK_LOG_FAULTS := '^\[(WARNING|ERROR)|^(Error|Warning)'
+CLOCK_LOG_EXPECTED := 'STA-3451'
+
 clock-report:
-	@mkdir -p $(CHECKS_DIR)
-	@test -n "$(CLOCK_DBS)" || { echo "clock report: no database with a clock tree (5_cts.odb or 6_route.odb)"; echo "CLOCK REPORT FAIL"; exit 1; }
-	@status=0; for database in $(CLOCK_DBS); do \
-	  name=$$(basename $$database .odb); \
-	  hold=$$(test $$database = $(lastword $(CLOCK_DBS)) && echo 1 || echo 0); \
-	  CLOCK_DB=$$database CLOCK_HOLD=$$hold CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_TABLE=$(CHECKS_DIR)/clock_$$name.rst \
-	    $(CHECKS_LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(CHECKS_DIR)/clock_$$name.log \
-	    | $(PROGRESS) '^(clock report|  |Startpoint|Endpoint|.*slack \(|CLOCK REPORT|Error)'; code=$${PIPESTATUS[0]}; \
-	  test $$code -eq 0 && { test $$hold -eq 0 || grep -q '^CLOCK REPORT PASS' $(CHECKS_DIR)/clock_$$name.log; } \
-	    || { echo "clock report: $$name failed"; status=1; }; \
+	$(call need_file,$(CLOCK_DB),clock report,CLOCK REPORT,routed database)
+	$(call need_file,$(CLOCK_SPEF),clock report,CLOCK REPORT,SPEF of the routed database)
+	@mkdir -p $(CLOCK_REPORT_DIR) $(CLOCK_LOG_DIR)
+	@rm -f $(CLOCK_REPORT) $(CLOCK_EXCERPT)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  table=$(CLOCK_LOG_DIR)/$$corner.txt; log=$(CLOCK_LOG_DIR)/$$corner.log; rm -f $$table; \
+	  echo "clock report: $$corner session on $(CLOCK_DB) with $(CLOCK_SPEF)"; \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_TABLE=$$table \
+	    CLOCK_EXCERPT=$$(test $$corner = SS && echo $(CLOCK_EXCERPT)) \
+	    $(CHECKS_LAYOUT) scripts/clock_report.tcl 2>&1 | tee $$log | $(PROGRESS) '^(clock report|Error)'; \
+	  code=$${PIPESTATUS[0]}; \
+	  unread=$$(grep -E $(CLOCK_LOG_FAULTS) $$log | grep -v -E $(CLOCK_LOG_EXPECTED)); \
+	  test -z "$$unread" || { echo "clock report: $$corner log has $$(echo "$$unread" | wc -l) warnings or errors, first:"; \
+	    echo "$$unread" | head -3 | sed "s/^/  /"; }; \
+	  if [ $$code -ne 0 ] || [ -n "$$unread" ] || [ ! -s $$table ]; then \
+	    echo "clock report: $$corner failed, see $$log"; status=1; \
+	  fi; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "CLOCK REPORT FAIL"; fi; exit $$status
+	verdict=$$(test $$status -eq 0 && echo "CLOCK REPORT PASS" || echo "CLOCK REPORT FAIL"); \
+	{ echo "Finfoot-SSC clock tree of $(CLOCK_DB) with $(CLOCK_SPEF)"; echo; \
+	  for corner in $(CLOCK_CORNERS); do cat $(CLOCK_LOG_DIR)/$$corner.txt 2>/dev/null || { echo "Corner $$corner: no table"; echo; }; done; \
+	  echo "$$verdict"; } > $(CLOCK_REPORT); \
+	echo "clock report: $(CLOCK_REPORT)"; \
+	echo "$$verdict"; exit $$status
 
 # Utilization of the routed database, with the placed one beside it
 utilization:
