@@ -13,12 +13,29 @@ source flow/clock_report.tcl
 # Trunk from the pin to the taps
 source flow/trunk.tcl
 
+# Drive the ungated region's tree from a strong stage beside its matched
+# buffer. The matched buffer is an X4, and left to drive the wire to the
+# tree's root, which sits at the middle of sinks spread over the whole die,
+# it took 75 ps against the gates' 40 and set every region's insertion.
+set free_stage [[ord::get_db_block] findInst u_free_stage.u_buf]
+set free_net [[$free_stage findITerm Y] getNet]
+set free_loads [lmap pin [$free_net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+lassign [$free_stage getLocation] x y
+set root_stage [add_stage clock_root_control $control_root_cell [microns $x] [microns $y] $free_loads]
+detailed_placement
+$root_stage setPlacementStatus FIRM
+puts "tree: [$root_stage getName] drives the ungated region's [llength $free_loads] clock pins"
+
 # Local trees below the taps, and the beacon and APB trees
 set tree_nets {}
 foreach iterm [trunk_taps] {
   foreach pin [[$iterm getInst] getITerms] {
     if {[$pin isOutputSignal]} {
-      lappend tree_nets [[$pin getNet] getName]
+      set net [$pin getNet]
+      if {[$iterm getInst] eq $free_stage} {
+        set net [[$root_stage findITerm Y] getNet]
+      }
+      lappend tree_nets [$net getName]
     }
   }
 }

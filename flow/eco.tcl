@@ -6,25 +6,33 @@ source flow/hooks.tcl
 set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
 file mkdir $report_dir
-read_db $pnr_dir/6_route.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set round $::env(ECO_ROUND)
+read_db $input.odb
 source flow/scenes.tcl
 read_constraints_after_tree
 
-# Timing on the wires that the routing stage extracted. Extraction here
-# would drop the router's patches from the database that this stage writes.
-read_spef $pnr_dir/6_route.spef
-report_scenes eco_before
+# Timing on the wires that the last stage extracted. Extraction here would
+# drop the router's patches from the database that this round writes.
+read_spef $input.spef
+report_scenes eco_${round}_before
 
-# Ends that miss setup or hold by the repair margins
-set missing 0
-foreach scene $scenes {
-  lassign [scene_slack $scene max] setup
-  lassign [scene_slack $scene min] hold
-  if {$setup < $setup_margin || $hold < $hold_margin} {
-    incr missing
+# Count the scenes that miss the margins
+proc scenes_missing {setup_limit hold_limit} {
+  global scenes
+  set missing 0
+  foreach scene $scenes {
+    lassign [scene_slack $scene max] setup
+    lassign [scene_slack $scene min] hold
+    if {$setup < $setup_limit || $hold < $hold_limit} {
+      incr missing
+    }
   }
+  return $missing
 }
-puts "eco: $missing scenes miss the margins of $setup_margin ps setup and $hold_margin ps hold"
+set missing [scenes_missing $setup_margin $eco_hold_target]
+puts "eco: round $round, $missing scenes miss $setup_margin ps of setup or $eco_hold_target ps of hold"
 
 if {$missing} {
   # Note every cell's master and place, to find what the repair changes
@@ -37,7 +45,7 @@ if {$missing} {
   # Repair on the extracted wires, within an incremental global route
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
 
   # Legalize with the untouched cells locked, so that only new and resized
   # cells move
@@ -75,22 +83,29 @@ if {$missing} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "eco: [dict size $touched] nets routed again"
+  puts "eco: round $round, [dict size $touched] nets routed again"
 
   # Route the changes
   global_route -end_incremental
-  detailed_route -output_drc $report_dir/6_eco_drc.rpt \
+  detailed_route -output_drc $report_dir/6_eco_${round}_drc.rpt \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_routing_layer
   check_placement -verbose
 }
-write_db $pnr_dir/6_eco.odb
+write_db $output.odb
 
-# Timing on extracted wires after the ECO
+# Timing on extracted wires after the round
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $pnr_dir/6_eco.spef
-read_spef $pnr_dir/6_eco.spef
-report_scenes eco
-report_gate_enable eco
+write_spef $output.spef
+read_spef $output.spef
+report_scenes eco_$round
+report_gate_enable eco_$round
+
+# Tell the next round whether the margins stand on the extracted wires
+set missing [scenes_missing $setup_margin $eco_hold_target]
+set status [open $output.status w]
+puts $status [expr {$missing ? "missed" : "met"}]
+close $status
+puts "eco: round $round ends with $missing scenes short of the margins"
 report_checks -path_delay max -group_path_count 40 -format end -digits 1 > $report_dir/6_eco_ends.txt
 report_checks -path_delay min -group_path_count 40 -format end -digits 1 > $report_dir/6_eco_hold_ends.txt
 report_checks -path_delay max -to [get_pins {g_lane_gate*3*u_icg/ENA}] -format full_clock_expanded -digits 1 > $report_dir/6_eco_gate_enable.txt

@@ -54,9 +54,12 @@ set place_density 0.62
 set place_seed 1
 
 # Clock trunk: cells of the stage under the pin, of the spine's corner and
-# centre and of the two branch points, and its layers
+# centre and of the two branch points, and its layers. The corner stage,
+# which drives the longest wire, is SLVT, to bring the gates' arrival from
+# 166 to about 159 ps at SS and the latest pin's derated insertion under
+# 380 ps (run record "Hold margin and insertion").
 set trunk_entry_cell BUFx12f_ASAP7_75t_L
-set trunk_corner_cell BUFx10_ASAP7_75t_L
+set trunk_corner_cell BUFx10_ASAP7_75t_SL
 set trunk_centre_cell BUFx16f_ASAP7_75t_L
 set trunk_branch_cell BUFx16f_ASAP7_75t_L
 set trunk_layers M6-M7
@@ -70,14 +73,25 @@ set trunk_rule_width 0.16
 set trunk_rule_spacing 0.144
 
 # Local trees: cells, the window in ps that every region's mean insertion
-# keeps to at the slow corner, and the cells that delay an early region
-set tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# keeps to at the slow corner, the cell that drives the ungated region's
+# tree, and the cells that delay an early region.
+# BUFx4 and BUFx6f are left out, because a BUFx6f at a branch of lane 0's
+# tree drove 34 fF at 66 ps of slew and clocked the latest pin.
+set tree_cells {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set tree_window 6.0
+set control_root_cell BUFx12f_ASAP7_75t_SL
 set delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
 # Repair after the tree, in ps
 set setup_margin 5.0
 set hold_margin 5.0
+
+# ECO rounds on the routed design, in ps. A round repairs hold to 8 ps,
+# because the routed hold buffers' wires read up to 4.6 ps worse extracted
+# than estimated, and another round follows while any scene keeps under
+# 6 ps, 1 ps above the target for the sign-off's own extraction.
+set eco_hold_margin 8.0
+set eco_hold_target 6.0
 
 # Fill: decap and filler cells of every threshold, since a gap takes the
 # implant of its neighbours. The decaps, up to 22 sites wide, keep the count
