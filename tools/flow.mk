@@ -89,9 +89,20 @@ route: cts
 ECO_SCRIPTS := flow/eco.tcl flow/scenes.tcl flow/hooks.tcl flow/timing.tcl \
   constraints/func.sdc constraints/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
+# Rounds of repair and routing, each in a session of its own, until the
+# extracted wires keep the margins; the last round's database goes on
+ECO_ROUNDS ?= 3
+ECO_RUN = input=$(PNR_DIR)/6_route; \
+  for round in $$(seq 1 $(ECO_ROUNDS)); do \
+    ECO_INPUT=$$input ECO_OUTPUT=$(PNR_DIR)/6_eco_$$round ECO_ROUND=$$round $(LAYOUT_RUN) flow/eco.tcl || exit 1; \
+    input=$(PNR_DIR)/6_eco_$$round; \
+    grep -qx met $$input.status && break; \
+  done; \
+  cp $$input.spef $(PNR_DIR)/6_eco.spef && cp $$input.odb $(PNR_DIR)/6_eco.odb
+
 eco: route
 	$(call run_stage,eco,$(FLOW_COMMON) $(ECO_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.spef,\
-	  $(PNR_DIR)/6_eco.odb,$(LAYOUT_RUN) flow/eco.tcl)
+	  $(PNR_DIR)/6_eco.odb,$(ECO_RUN))
 
 # Fill, checks and the final DEF and netlist
 FINISH_SCRIPTS := flow/finish.tcl flow/scenes.tcl flow/hooks.tcl flow/clock_report.tcl flow/timing.tcl \
