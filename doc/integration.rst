@@ -15,27 +15,89 @@ It is not given here, and the generated views carry it.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database and writes them to
-``build/handoff/``.
+The hand-off views are built from the final routed database by one command,
+which writes them to ``build/handoff/``::
 
-=================== ============================= =============================================
-View                File                          Contents
-=================== ============================= =============================================
-GDS                 ``finfoot_ssc.gds``           layout merged with the kit's cell layouts
-LEF                 ``finfoot_ssc.lef``           abstract: outline, pins, obstructions and
-                                                  M7 supply pins
-Liberty             ``finfoot_ssc_ss.lib``,       timing at SS (setup and hold) and FF (hold),
-                    ``finfoot_ssc_ff.lib``        one corner to a file
-netlist             ``finfoot_ssc.v``             routed netlist, with the scan chains stitched
-SPEF                ``finfoot_ssc.spef``          parasitics extracted from the routed database
-SDC                 ``finfoot_ssc_func.sdc``,     the constraints of the functional and scan
-                    ``finfoot_ssc_scan.sdc``      shift modes that the block was closed with
-clock-tree report   ``finfoot_ssc_clock.rpt``     trunk arrival at each regional gate, and
-                                                  insertion and skew per region at every flop
-                                                  and macro clock pin
-pin order           ``finfoot_ssc_pins.csv``      one line per pin: edge, position in the
-                                                  edge's order, name, layer, x and y in um
-=================== ============================= =============================================
+    make handoff
+
+``PNR_DIR`` names the database's folder (``build/pnr`` by default) and
+``HANDOFF_DIR`` the output folder. The command stops on a missing input or a
+failed check, and its last line is ``HANDOFF PASS`` when every view has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 36 24
+
+   * - View
+     - File
+     - Contents
+     - Checked against
+   * - GDS
+     - ``finfoot_ssc.gds``
+     - layout merged with the kit's cell layouts
+     - top cell and extent of the die
+   * - netlist
+     - ``finfoot_ssc.v``
+     - routed netlist with the scan chains stitched, without taps and fill
+     - top module
+   * - LEF
+     - ``finfoot_ssc.lef``
+     - outline, signal pins, VDD and VSS on M7, M1 to M7 obstructed over the
+       die, the keep-out obstructed on M8, M9 and Pad
+     - size, pin shapes, layers and keep-out of the routed DEF
+   * - Liberty
+     - ``finfoot_ssc_ss.lib``, ``finfoot_ssc_ff.lib``
+     - timing model at SS (setup and hold) and at FF (hold)
+     - pins, corner voltage, a faster clock tree at FF
+   * - SPEF
+     - ``finfoot_ssc_ss.spef``, ``finfoot_ssc_tt.spef``,
+       ``finfoot_ssc_ff.spef``
+     - parasitics of the final database, the same at every corner because
+       the kit has one RC set
+     - design name
+   * - SDC
+     - ``finfoot_ssc_func_ss.sdc``, ``finfoot_ssc_func_ff.sdc``,
+       ``finfoot_ssc_scan_ss.sdc``, ``finfoot_ssc_scan_ff.sdc``
+     - each mode's constraints at one corner, with the port budgets as
+       numbers
+     - every port's slack under the original constraints
+   * - clock-tree report
+     - ``finfoot_ssc_clock.rpt``
+     - trunk arrival at each regional gate, and insertion and skew per region
+       at SS, TT and FF
+     - the clock targets
+   * - pin order
+     - ``finfoot_ssc_pins.csv``
+     - one line per signal pin: edge, position in the edge's order, name,
+       layer, x and y of the shape's centre in um
+     - pin shapes of the routed DEF
+
+The project's constraints count each port budget from the mean clock arrival
+at the block's registers, which the sign-off helpers find on the routed tree
+as a reference register. The hand-off SDC reads without those helpers. Each
+budget is written as a plain delay against the clock edge, so it holds at one
+corner only, and you get one file for each mode and corner. The delay is the
+budget plus the reference register's arrival, less the clock pessimism that
+the timer removed on the buffers that the port's register shares with the
+reference register. The reset inputs' bounds to output
+ports ignore clock latency and so counted the output budget alone. They are
+written again for each output port to keep that. ``make handoff`` reads each
+file without the helpers and requires every port's worst setup and hold slack
+in each path group to equal the original's within 0.01 ps.
+
+The timing models were written one corner to a session, because with both
+corners loaded the FF model takes the slow clock-to-output and hides hold
+misses. Their constraints are the functional SDC of the same corner without
+its driving cells, which the model would otherwise add to every arc. A model
+leaves out exceptions that name an end point, so the arcs from the reset
+inputs to output ports are plain delays there.
+
+The LEF and both Liberty files are committed in ``handoff/`` as integration
+received them, each naming its script and database in its first line. Every
+whole sign-off run compares them with a fresh ``build/handoff/`` (Liberty
+figures within 1%), so run ``make handoff`` before sign-off. After the layout
+changes, ``make handoff-release`` builds the views from ``build/pnr`` and
+copies the three files into ``handoff/`` for you to commit.
 
 The SRAM macros have a typical timing view only. Timing inside the block that
 rests on them is derated by 10% and counts as an estimate.

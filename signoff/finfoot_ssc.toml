@@ -112,3 +112,16 @@ reason = "registers are 32 bits wide and word-aligned, so the byte address bits 
 what = "unread_input"
 names = ["apb_penable"]
 reason = "the bridge starts an access in the setup phase on apb_psel, and apb_pready can rise only after the core's handshake, several APB cycles later, so the access phase needs no separate qualifier"
+
+# Hand-off views that integration received, against a fresh make handoff
+[[rebuilt]]
+committed = "handoff/finfoot_ssc.lef"
+built = "build/handoff/finfoot_ssc.lef"
+
+[[rebuilt]]
+committed = "handoff/finfoot_ssc_ss.lib"
+built = "build/handoff/finfoot_ssc_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/finfoot_ssc_ff.lib"
+built = "build/handoff/finfoot_ssc_ff.lib"
