@@ -8,9 +8,14 @@ drives its core clock. These notes give what you need to place it in the
 chip. The ports and registers are specified in the Finfoot-SSC interface, and
 the floorplan, clocking and budgets in the Finfoot-SSC plan.
 
-The die outline, and with it the abstract's size and every pin's coordinates,
-comes from a trial route and joins the specification's limits at RTL freeze.
-It is not given here, and the generated views carry it.
+The block is 265.0 x 166.0 um (43,990 um²). That outline was set by the
+trial route of run record "Outline for 62% utilization", which landed at
+61.8% utilization, and the specification's limits now hold the die area to
+it. The coordinates, clock arrivals, chain lengths and IR figures below come
+from the routed database of commit a3d0758 and from the whole sign-off run
+on that database (run record "Whole sign-off on the 265 x 166 um outline").
+Each section names the run behind its figures. The release run will refresh
+them.
 
 Hand-off views
 --------------
@@ -102,14 +107,39 @@ copies the three files into ``handoff/`` for you to commit.
 The SRAM macros have a typical timing view only. Timing inside the block that
 rests on them is derated by 10% and counts as an estimate.
 
+Outline and keep-out
+--------------------
+
+Coordinates are in um from the die's southwest corner. The table is read
+from the routed database of commit a3d0758, and the core's size is the
+sign-off run's figure.
+
+============= ================================= =========================
+Feature       Place (um)                        Layers
+============= ================================= =========================
+die           (0, 0) to (265.0, 166.0)          routing on M1 to M7
+core          (1.08, 1.08) to (263.90, 164.70),
+              262.82 x 163.62 (43,002 um²)
+PLL keep-out  (235.0, 136.0) to (265.0, 166.0)  blocked on every layer
+signal pins   north, south and west edges       M5 north and south, M4
+                                                west
+``core_clk``  north edge at x = 232.976         M7
+supply pins   25 straps each for VDD and VSS    M7
+============= ================================= =========================
+
+The keep-out is the floorplan's 30.0 um square against the north and east
+edges of the die. It holds a placement blockage and a routing obstruction on
+all layers of the kit, so the block has no cell, wire or strap there. The
+block has no wire or pin above M7.
+
 Pin order
 ---------
 
-Every pin sits on the north, south or west edge. The east edge and the
-keep-out have none. The floorplan places the pins by the rule below, and the
-flow writes the result to ``finfoot_ssc_pins.csv``, which is the reference for
-positions. A bus is always placed lowest bit first in the direction of the
-edge's order.
+Every signal pin sits on the north, south or west edge. The east edge and the
+keep-out have none. The floorplan places the pins by the rule below, and
+``make handoff`` writes each pin's place to ``finfoot_ssc_pins.csv`` (see
+Hand-off views), which is the reference for positions. A bus is always placed
+lowest bit first in the direction of the edge's order.
 
 North edge, west to east:
 
@@ -134,97 +164,310 @@ West edge, north to south, spread evenly over the core's height:
    ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``,
    ``apb_pready``, ``apb_pslverr``,
 4. ``bcn_clk``, ``bcn_rst_n``, ``bcn_data``, ``bcn_valid``,
-5. ``scan_in``, then ``scan_out``.
+5. ``scan_in[0]`` to ``scan_in[21]``, then ``scan_out[0]`` to
+   ``scan_out[21]``.
 
-North and south pins are on M5 and west pins on M4.
+The north edge has 617 pins, the south edge 528 and the west edge 235. North
+and south pins are M5 shapes 0.024 um wide and west pins M4 shapes 0.024 um
+tall, and each reaches 0.5 um into the die. ``core_clk`` is an M7 shape
+0.032 um wide. The pins of a group are spread evenly on the routing tracks,
+about 0.321 um apart on the north edge (0.107 um for lane 3), 0.374 um on the
+south edge and 0.696 um on the west edge.
+
+The table gives the first and last pin of each group in the routed database
+of commit a3d0758, at the centre of its shape. North pins lie at y = 165.75
+um, south pins at y = 0.25 um and west pins at x = 0.25 um, so the table
+gives x on the north and south edges and y on the west edge.
+
+===== ================ ==== ===================== ======= ==================== =======
+Edge  Group            Pins First pin             at      Last pin             at
+===== ================ ==== ===================== ======= ==================== =======
+north lane 0 host TX     77 ``host_tx_data[0]``    66.300 ``host_tx_ready[0]``  90.684
+north lane 0 host RX     77 ``host_rx_data[0]``    91.020 ``host_rx_ready[0]`` 115.404
+north lane 1 host TX     77 ``host_tx_data[64]``  115.740 ``host_tx_ready[1]`` 140.124
+north lane 1 host RX     77 ``host_rx_data[64]``  140.460 ``host_rx_ready[1]`` 164.844
+north lane 2 host TX     77 ``host_tx_data[128]`` 165.180 ``host_tx_ready[2]`` 189.564
+north lane 2 host RX     77 ``host_rx_data[128]`` 189.900 ``host_rx_ready[2]`` 214.284
+north lane 3 host TX     77 ``host_tx_data[192]`` 214.524 ``host_tx_ready[3]`` 222.684
+north lane 3 host RX     77 ``host_rx_data[192]`` 222.780 ``host_rx_ready[3]`` 230.940
+north core_clk            1 ``core_clk``          232.976
+south lane 0 SerDes TX   66 ``sd_tx_data[0]``      66.348 ``sd_tx_ready[0]``    90.684
+south lane 0 SerDes RX   66 ``sd_rx_data[0]``      91.068 ``sd_rx_ready[0]``   115.404
+south lane 1 SerDes TX   66 ``sd_tx_data[64]``    115.788 ``sd_tx_ready[1]``   140.124
+south lane 1 SerDes RX   66 ``sd_rx_data[64]``    140.508 ``sd_rx_ready[1]``   164.844
+south lane 2 SerDes TX   66 ``sd_tx_data[128]``   165.228 ``sd_tx_ready[2]``   189.564
+south lane 2 SerDes RX   66 ``sd_rx_data[128]``   189.948 ``sd_rx_ready[2]``   214.284
+south lane 3 SerDes TX   66 ``sd_tx_data[192]``   214.668 ``sd_tx_ready[3]``   239.004
+south lane 3 SerDes RX   66 ``sd_rx_data[192]``   239.388 ``sd_rx_ready[3]``   263.724
+west  time of day        66 ``tod_time[0]``       164.364 ``tod_locked``       119.100
+west  reset and test      3 ``core_rst_n``        118.380 ``scan_en``          116.988
+west  APB                87 ``apb_pclk``          116.316 ``apb_pslverr``       56.412
+west  beacon             35 ``bcn_clk``            55.740 ``bcn_valid``         32.076
+west  scan inputs        22 ``scan_in[0]``         31.356 ``scan_in[21]``       16.764
+west  scan outputs       22 ``scan_out[0]``        16.044 ``scan_out[21]``       1.452
+===== ================ ==== ===================== ======= ==================== =======
 
 Clocks
 ------
 
-============ =================== ======================================================
-Clock        Frequency           Source and relation
-============ =================== ======================================================
-``core_clk`` 1.40625 GHz         chip PLL, the line rate over 64
-``bcn_clk``  312.5 MHz           timing channel's CDR, asynchronous to ``core_clk``
-``apb_pclk`` 100 MHz             configuration bus, asynchronous to both
-============ =================== ======================================================
+The three clocks are asynchronous to each other. ``core_clk`` enters on M7
+at the north edge, just west of the keep-out, where the block's trunk starts
+(Finfoot-SSC plan, section Clock trunk). ``bcn_clk`` and ``apb_pclk`` enter
+on the west edge.
 
-In scan shift mode every clock port carries the 100 MHz tester clock. The
-block's registers see ``core_clk`` about 345 ps after its pin (Finfoot-SSC
-plan, section Clock trunk), and the clock-tree report gives the routed figure
-for every clock.
+The arrival in the table is the mean latency from the clock pin to the
+clock pins of the registers on port paths, as the whole sign-off run on
+commit a3d0758 measured it. The port budgets count from this arrival. When
+you build the chip's clock tree, treat each clock pin of the block as a sink
+with this delay at the corner that you balance, so that your registers at
+the block's ports are clocked together with the block's own.
+
+============ =========== ================================ ======== ======== ========
+Clock        Frequency   Source                           SS (ps)  TT (ps)  FF (ps)
+============ =========== ================================ ======== ======== ========
+``core_clk`` 1.40625 GHz chip PLL, the line rate over 64     347.8    266.4    220.9
+``bcn_clk``  312.5 MHz   timing channel's 10 Gb/s CDR         83.9     61.0     48.8
+``apb_pclk`` 100 MHz     configuration bus                    88.1     68.4     58.2
+============ =========== ================================ ======== ======== ========
+
+The same run found the 1,334 core port registers within 8.6 ps of the mean
+at SS, and the beacon and APB port registers within 1 ps. In scan shift mode
+all three clock ports carry the 100 MHz tester clock, and the arrivals are
+the same. The flow has changed the clock trunk and the local trees since
+commit a3d0758, so the release run will move these figures. The clock-tree
+report among the hand-off views gives the trunk arrival at each regional
+gate and the insertion and skew of each region.
 
 Resets
 ------
 
-Each reset is active low and asserts asynchronously. Its release is
-synchronized inside the block, so you can release it at any time, and the
-resets can be asserted in any order.
+Each reset is active low and asserts asynchronously. Its release passes a
+two-stage synchronizer on its own domain's clock, and the domain leaves reset
+on the second edge of that clock after the pin rises. Each reset clears its
+own domain only, and no release order is required. You can assert and release
+the three resets at any time and in any order, one at a time or together.
 
-=============== =================================== =================================
-Reset           Minimum length                      Clears
-=============== =================================== =================================
-``core_rst_n``  48 ``core_clk`` cycles (34.1 ns)    the whole core domain
-``bcn_rst_n``   4 ``bcn_clk`` cycles (12.8 ns)      the beacon receiver
-``apb_presetn`` 4 ``apb_pclk`` cycles (40 ns)       the APB bridge
-=============== =================================== =================================
+=============== ============ ==================== ==============================
+Reset           Clock        Minimum length       Ready after the release
+=============== ============ ==================== ==============================
+``core_rst_n``  ``core_clk`` 48 cycles (34.1 ns)  2 edges, tables 256 cycles
+                                                  later
+``bcn_rst_n``   ``bcn_clk``  4 cycles (12.8 ns)   2 edges
+``apb_presetn`` ``apb_pclk`` 4 cycles (40 ns)     2 edges
+=============== ============ ==================== ==============================
 
-While a reset is low, no port of its domain accepts a transfer. After a core
-reset the block clears its peer tables in 256 cycles, and the host must offer
-again any burst that was in flight. The Finfoot-SSC plan, section Resets,
-derives the lengths, and the Finfoot-SSC interface, section Resets, gives the
-outcomes at the ports.
+Each domain's clock must run through its reset, because the registers behind
+the synchronizer clear on that clock's edges, and the minimum lengths count
+its cycles. While a reset is low, no port of its domain accepts a transfer.
+Until the tables are cleared, STATUS.TABLES_READY is low and table accesses
+wait. The host must offer again any burst that was in flight at a core
+reset. The Finfoot-SSC interface, section Resets, gives what each reset
+clears and the outcomes at the ports, and the Finfoot-SSC plan, section
+Resets, derives the lengths.
+
+The reset pins have no port budget. Inside the block each reaches its
+synchronizer within one period of its clock and has no hold check, so you
+need not time them against the block's clocks. With ``test_mode`` high the
+synchronizers are bypassed and the pins act directly (see Scan).
 
 Port budgets
 ------------
 
-Each budget is the delay outside the block, as an input or output delay
-counted from the mean clock arrival at the block's registers, with a minimum of
-0. The block was closed with every input driven by a ``BUFx2_ASAP7_75t_R`` and
-every output loaded with 10 fF. Your registers on these paths must be clocked
-at that same mean arrival.
+The specification gives each interface a budget for the delay outside the
+block. An input budget is the most that your launch register's
+clock-to-output and the wire to the pin may take, and an output budget is the
+most that the wire from the pin and your capture register's setup may take.
+Both count from the mean arrival of the port's clock at the block's registers
+(see Clocks). The least delay outside is 0 on all ports, so an input must
+not change before that arrival, and your capture register's hold time must
+not exceed the wire's delay from an output. The block was timed with each
+input driven by a ``BUFx2_ASAP7_75t_R`` and each output loaded with 10 fF. A
+weaker driver or a heavier load was not timed.
 
-=========== ================================== ============== ===================
-Interface   Ports                              Clock          Budget
-=========== ================================== ============== ===================
-SerDes      ``sd_*``                           ``core_clk``   250 ps
-host        ``host_*``                         ``core_clk``   320 ps
-time of day ``tod_time``, ``tod_slot_strobe``, ``core_clk``   390 ps
-            ``tod_locked``
-beacon      ``bcn_data``, ``bcn_valid``        ``bcn_clk``    1.3 ns
-APB         ``apb_*``                          ``apb_pclk``   4.0 ns
-scan        ``scan_in``, ``scan_out``          chain's clock  30% of the shift
-                                                              period (3.0 ns)
-=========== ================================== ============== ===================
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 12 8 8
 
-IR drop
--------
+   * - Interface
+     - Inputs
+     - Outputs
+     - Clock
+     - In (ns)
+     - Out (ns)
+   * - host TX
+     - ``host_tx_data``, ``host_tx_peer``, ``host_tx_last``,
+       ``host_tx_valid``
+     - ``host_tx_ready``
+     - ``core_clk``
+     - 0.32
+     - 0.32
+   * - host RX
+     - ``host_rx_ready``
+     - ``host_rx_data``, ``host_rx_peer``, ``host_rx_last``,
+       ``host_rx_valid``
+     - ``core_clk``
+     - 0.32
+     - 0.32
+   * - SerDes TX
+     - ``sd_tx_ready``
+     - ``sd_tx_data``, ``sd_tx_valid``
+     - ``core_clk``
+     - 0.25
+     - 0.25
+   * - SerDes RX
+     - ``sd_rx_data``, ``sd_rx_valid``
+     - ``sd_rx_ready``
+     - ``core_clk``
+     - 0.25
+     - 0.25
+   * - beacon
+     - ``bcn_data``, ``bcn_valid``
+     -
+     - ``bcn_clk``
+     - 1.3
+     -
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+       ``apb_pwdata``
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``apb_pclk``
+     - 4.0
+     - 4.0
+   * - time of day
+     -
+     - ``tod_time``, ``tod_slot_strobe``, ``tod_locked``
+     - ``core_clk``
+     -
+     - 0.39
+   * - scan
+     - ``scan_in``
+     - ``scan_out``
+     - chain's clock
+     - 3.0
+     - 3.0
 
-The block's static drop is at most 3% of the supply on each rail (21 mV at
-TT), measured from its M7 supply pins to every cell and macro at the
-workload's activity. That is the block's share of the chip's budget. Your
-drop from the package to those pins adds to it, so the budget of the chip's
-levels above the block must leave the block its 3%.
+The scan budget is 30% of the chain clock's period, so 3.0 ns in scan shift
+at 100 MHz. In functional mode the same rule gives 0.213 ns on ``core_clk``,
+0.96 ns on ``bcn_clk`` and 3.0 ns on ``apb_pclk``, though ``scan_in`` is then
+ignored and ``scan_out`` is low. ``test_mode`` and ``scan_en`` are constant
+in each mode and have no budget, and the reset pins have none either (see
+Resets).
+
+The ports set the block's tightest margins in the whole sign-off run on
+commit a3d0758: a setup slack of 19.5 ps at SS from ``host_rx_ready[1]``,
+and a hold slack of 2.4 ps at FF from ``bcn_data[16]``. Treat the budgets
+and the minimum of 0 as hard limits, because these ports have almost no
+margin left.
+
+Supply pins and IR drop
+-----------------------
+
+The block has one supply pin (VDD) and one ground pin (VSS). Each is made of
+25 vertical M7 straps, 0.416 um wide at a pitch of 10.8 um, which run from
+y = 1.071 to 164.709 um. The three easternmost straps of each net stop at
+y = 135.928 um, below the keep-out. The table is read from the routed
+database of commit a3d0758 and gives the left edge of each net's first and
+last strap.
+
+====== ===== ====== ========== ========= =========
+Pin    Layer Straps Width (um) First x   Last x
+====== ===== ====== ========== ========= =========
+VDD    M7        25      0.416     2.416   261.616
+VSS    M7        25      0.416     1.872   261.072
+====== ===== ====== ========== ========= =========
+
+The whole sign-off run on commit a3d0758 found a static drop of 5.47 mV
+(0.78%) on VDD and 5.32 mV (0.76%) on VSS, both at a lane 3 clock buffer near
+(243.2, 71.6) um, against the specification's 3% (21 mV at 0.70 V). It
+assumed the following:
+
+- Each net is fed at an ideal supply over the whole length of its 25 M7
+  straps, with no resistance above them. The sign-off configuration names no
+  other feed points.
+- The corner is TT at 0.70 V, in functional mode.
+- The activity comes from the testbench's sustained workload run (121 mW in
+  all), simulated without cell delays, so glitch power is left out.
+- Each ``fakeram_256x64`` draws the specification's 3 mW and each
+  ``fakeram7_256x32`` 1.5 mW, added to what the kit's SRAM views give. The
+  SRAMs take 95 mW of the total, so the drop is an estimate.
+
+The figure therefore holds only where your grid lands on each strap along
+its length. A grid that feeds the straps at their ends alone was not
+analyzed. The 3% is the block's share of the chip's budget. Your drop from
+the package to the straps adds to it, so the budget of the chip's levels
+above the block must leave the block its 3%.
 
 Scan
 ----
 
-========================== =======================================================
-Port                       Use
-========================== =======================================================
-``test_mode``              Held at 1 in scan shift. It holds every regional clock
-                           gate open and bypasses the reset synchronizers, so
-                           the reset ports act directly.
-``scan_en``                Held at 1 in scan shift.
-``scan_in``, ``scan_out``  Chain inputs and outputs, N = SCAN_CHAINS bits each
-                           (12 by the plan's estimate, set from the flop count
-                           at synthesis).
-========================== =======================================================
+Scan shift is the block's second mode. The tester holds ``test_mode`` and
+``scan_en`` high, drives all clock ports with its 100 MHz shift clock and
+changes the reset pins only between shifts.
 
-Each chain holds at most 1,000 flops and is clocked by one clock port. Chains
-0 to N-3 shift on ``core_clk``, chain N-2 on ``bcn_clk`` and chain N-1 on
-``apb_pclk``. The block is timed for shift at 100 MHz, with every clock port
-on the tester clock.
+============== ==============================================================
+Port           Use
+============== ==============================================================
+``test_mode``  High in scan shift, tied low in functional mode. It holds every
+               regional clock gate open and bypasses the reset synchronizers,
+               so the reset pins act directly.
+``scan_en``    High in scan shift, tied low in functional mode. It selects
+               each scan flop's scan input, and ``scan_out`` is gated with
+               it, so ``scan_out`` is low while ``scan_en`` is low.
+``scan_in``    One input for each chain, 22 bits (SCAN_CHAINS in the
+               Finfoot-SSC interface, section Parameters).
+``scan_out``   One output for each chain, 22 bits.
+============== ==============================================================
+
+The 22 chains hold 15,926 flops, all of the block's flops but the first
+stages of the nine synchronizers and the six flops of the three reset
+synchronizers. Each chain stays in one clock domain and one region, and was
+stitched by location after placement. The table gives the chains of the
+routed database of commit a3d0758, traced from ``scan_in`` to ``scan_out``
+on its netlist. The scan shift simulation on that netlist flushed all 22
+chains. An inverting chain shows at ``scan_out`` the complement of the bit
+shifted in.
+
+======== ============ ================ ================== =========
+Chains   Clock        Region           Flops              Inverting
+======== ============ ================ ================== =========
+0, 1     ``core_clk`` control          881, 881           both
+2 to 5   ``core_clk`` lane 0           806, 807, 806, 807 3 and 5
+6 to 9   ``core_clk`` lane 1           806, 807, 806, 807 7 and 9
+10 to 13 ``core_clk`` lane 2           806, 807, 806, 807 11 and 13
+14 to 17 ``core_clk`` lane 3           806, 807, 806, 807 15 and 17
+18, 19   ``core_clk`` tables and servo 495, 495           both
+20       ``bcn_clk``  control          184                no
+21       ``apb_pclk`` control          86                 no
+======== ============ ================ ================== =========
+
+The longest chain has 881 flops, so a full load takes 881 shift cycles, or
+8.81 us at 100 MHz. The ``core_clk`` chains reach their flops through the
+regional gates, which ``test_mode`` holds open. The scan port budgets are
+given under Port budgets.
+
+SRAM timing
+-----------
+
+The 16 ``fakeram_256x64`` and 8 ``fakeram7_256x32`` macros of the kit come
+with a typical timing view only. The block's constraints and sign-off derate
+the SRAMs' own delays by 10% (0.90 early, 1.10 late) in place of the 5% OCV
+of the other cells, at SS and FF alike, and any path that touches an SRAM
+counts as an estimate. For you this means the following:
+
+- Inside the block, the SRAM paths were closed at SS and FF on the typical
+  view scaled by the derate, not on a slow or fast characterization, so
+  their margins are estimates.
+- No port path passes through an SRAM, because each SRAM's inputs and
+  outputs are registered inside the block (Finfoot-SSC plan, section Timing
+  plan). A trace of the routed netlist of commit a3d0758 found no path
+  without a register between a port and an SRAM pin. The port budgets, the
+  port margins above and the block's timing views at its ports do not rest
+  on the SRAM views.
+- The SRAM power behind the IR figure is assumed as well (see Supply pins and
+  IR drop).
+- If the chip uses characterized views of these SRAMs, or other memories in
+  their place, the block must be timed and signed off again before its
+  internal margins can be relied on.
 
 What the block needs from the chip
 ----------------------------------
@@ -233,10 +476,14 @@ What the block needs from the chip
   has no cells, wires or supply straps there on any layer.
 - The PLL's output drives ``core_clk`` at its pin on the north edge, just west
   of the keep-out, where the block's trunk starts.
-- Your grid connects to every M7 supply pin. The block's drop figure assumes
-  that each of them is fed.
+- Your grid lands on each of the 25 VDD and 25 VSS straps on M7 along its
+  length. The block's drop figure assumes that each of them is fed.
+- Your tree clocks the registers at the block's ports at the block's mean
+  arrival (see Clocks), and the paths to and from them keep to the port
+  budgets.
 - In functional mode ``test_mode`` and ``scan_en`` are tied low. Tie
   ``scan_in`` low too. ``scan_out`` may be left open.
 - The SerDes keeps ``sd_tx_ready`` high through every burst, or the block
   aborts the burst.
-- Each reset lasts at least its minimum length.
+- Each reset lasts at least its minimum length, with its domain's clock
+  running.
