@@ -17,3 +17,6 @@ finish-5,finish,277 x 173,37.7,0.0,5.2,0,24,25975,56.4,74670,4.5,First routed la
 finish-gap,finish,277 x 173,18.9,0.0,7.8,0,0,26035,56.5,,,First routed layout
 trial-outline,finish,265 x 166,17.1,0.0,2.6,0,0,26040,61.8,,,Outline for 62% utilization
 route-6,finish,265 x 166,17.1,0.0,2.6,0,0,26040,61.8,,5.7,Outline for 62% utilization
+route-7,routing,265 x 166,13.3,0.0,4.0,0,0,,,,,Hold margin and insertion
+eco-7,eco,265 x 166,13.2,0.0,9.0,0,0,,,,,Hold margin and insertion
+signoff-timing-7,signoff timing,265 x 166,12.9,0.0,8.9,0,0,26000,61.7,,6.7,Hold margin and insertion
