@@ -291,7 +291,7 @@ missed target, on a region or clock pin that it cannot find, on a gate enable
 without a timed path and on any input that it cannot read completely.
 
 The table below is the clock report on the routed layout of commit
-``a3d0758``, at SS, with the extracted parasitics of the routed database,
+``e75c1af``, at SS, with the extracted parasitics of the routed database,
 without and with the 5% derate. The derated insertion takes the early arrival
 at 0.95 for the earliest pin and the late arrival at 1.05 for the latest pin.
 The derated skew is their difference with no credit for the common trunk, so
@@ -310,79 +310,81 @@ it bounds the skew rather than measuring one.
      - Skew, derated (ps)
    * - control
      - 1770
-     - 165.8
-     - 152.5 to 174.1
-     - 348.9 to 358.9
-     - 320.8 to 376.9
-     - 10.0
-     - 56.1
+     - 160.3
+     - 147.3 to 168.3
+     - 344.5 to 357.0
+     - 316.5 to 374.9
+     - 12.5
+     - 58.4
    * - tables
      - 998
-     - 165.7
-     - 152.4 to 173.9
-     - 354.5 to 361.2
-     - 324.0 to 379.3
-     - 6.7
-     - 55.2
+     - 159.8
+     - 146.8 to 167.8
+     - 350.5 to 357.4
+     - 318.9 to 375.3
+     - 6.9
+     - 56.4
    * - lane0
      - 3230
-     - 165.9
-     - 152.6 to 174.2
-     - 357.8 to 367.1
-     - 324.0 to 385.4
-     - 9.3
-     - 61.5
+     - 159.8
+     - 146.8 to 167.7
+     - 352.8 to 361.0
+     - 320.2 to 379.1
+     - 8.3
+     - 58.9
    * - lane1
      - 3230
-     - 167.8
-     - 154.1 to 176.2
-     - 356.5 to 366.1
-     - 322.6 to 384.4
-     - 9.6
-     - 61.9
+     - 159.9
+     - 146.7 to 167.9
+     - 346.6 to 355.5
+     - 315.9 to 373.3
+     - 8.8
+     - 57.4
    * - lane2
      - 3230
-     - 167.1
-     - 153.5 to 175.5
-     - 354.4 to 364.8
-     - 322.9 to 383.1
-     - 10.4
-     - 60.1
+     - 159.0
+     - 145.9 to 166.9
+     - 346.2 to 354.1
+     - 314.3 to 371.8
+     - 7.9
+     - 57.5
    * - lane3
      - 3230
-     - 168.1
-     - 154.4 to 176.5
-     - 348.0 to 355.5
-     - 315.6 to 373.3
-     - 7.5
+     - 159.7
+     - 146.6 to 167.7
+     - 347.1 to 354.9
+     - 314.9 to 372.6
+     - 7.8
      - 57.7
    * - core domain
      - 15688
      -
      -
-     - 348.0 to 367.1
-     - 315.6 to 385.4
-     - 19.1
-     - 69.9
+     - 344.5 to 361.0
+     - 314.3 to 379.1
+     - 16.5
+     - 64.8
 
 Every target is met without the derate. With the late derate the latest
-lane 0 flop reads 385.4 ps, which is over the 380 ps limit. The SRAM clock
-pins take their input capacitance from the SRAMs' typical view, so their
-arrivals are estimates.
+lane 0 flop reads 379.1 ps, within the 380 ps limit, and with the early
+derate the trunk reaches the earliest gate at 145.9 ps, under the window's
+150 ps. The SRAM clock pins take their input capacitance from the SRAMs'
+typical view, so their arrivals are estimates. The run record "Hold margin
+and insertion" compares these figures with the layout of commit ``a3d0758``.
 
 The flow's own clock report and sign-off take each pin's insertion midway
 between its derated early and late arrival. The early arrival uses the lower
 end of every clock input's capacitance range in the Liberty views, which puts
 it 3 to 5% below the late arrival even without derates. The midpoint
-therefore reads about 9 ps lower, 340.9 to 358.2 ps on this layout with a
-mean of 350.5 ps. Sign-off extracts the parasitics again and reads the mean
-2.7 ps lower, at 347.8 ps. The targets are held on the late arrival, because
-it bounds the latest edge.
+therefore reads about 9 ps lower, 338.9 to 352.7 ps on this layout with a
+mean of 345.2 ps. Sign-off extracts the parasitics again and reads a mean of
+348.0 ps. The targets are held on the late arrival, because it bounds the
+latest edge.
 
 The gate enables below are timed in the functional mode at SS with the
 derates. The worst path to every gate's enable starts at the core reset
 synchronizer, which opens every gate during reset, and not at the enable
-flop. At FF the hold slack from the enable flops is 187.5 ps or more, and in
+flop. At FF the hold slack from the enable flops is 185.4 ps or more, and in
 the scan mode every enable keeps more than 9.4 ns of setup slack.
 
 .. list-table::
@@ -395,29 +397,29 @@ the scan mode every enable keeps more than 9.4 ns of setup slack.
      - Worst setup slack to the enable (ps)
    * - tables
      - ``u_gate_ctrl.tables_enable_q$_SDFF_PP1_``
-     - 161.1
-     - 405.1
-     - 144.4, from ``u_core_reset.stage2$_DFF_PN0_``
+     - 171.9
+     - 393.8
+     - 139.8, from ``u_core_reset.stage2$_DFF_PN0_``
    * - lane0
      - ``u_gate_ctrl.enable_q[0]$_SDFF_PP1_``
-     - 224.5
-     - 359.1
-     - 127.3, from ``u_core_reset.stage2$_DFF_PN0_``
+     - 217.5
+     - 366.0
+     - 129.4, from ``u_core_reset.stage2$_DFF_PN0_``
    * - lane1
      - ``u_gate_ctrl.enable_q[1]$_SDFF_PP1_``
-     - 193.5
-     - 369.8
-     - 127.1, from ``u_core_reset.stage2$_DFF_PN0_``
+     - 154.7
+     - 412.6
+     - 111.1, from ``u_core_reset.stage2$_DFF_PN0_``
    * - lane2
      - ``u_gate_ctrl.enable_q[2]$_SDFF_PP1_``
-     - 177.7
-     - 401.0
-     - 131.4, from ``u_core_reset.stage2$_DFF_PN0_``
+     - 170.6
+     - 408.6
+     - 136.2, from ``u_core_reset.stage2$_DFF_PN0_``
    * - lane3
      - ``u_gate_ctrl.enable_q[3]$_SDFF_PP1_``
-     - 225.7
-     - 342.1
-     - 113.6, from ``u_core_reset.stage2$_DFF_PN0_``
+     - 243.8
+     - 324.9
+     - 115.5, from ``u_core_reset.stage2$_DFF_PN0_``
 
 Servo latency
 -------------
