@@ -67,7 +67,8 @@ clock-report:
 	  fi; \
 	done; \
 	verdict=$$(test $$status -eq 0 && echo "CLOCK REPORT PASS" || echo "CLOCK REPORT FAIL"); \
-	{ echo "Finfoot-SSC clock tree of $(CLOCK_DB) with $(CLOCK_SPEF)"; echo; \
+	{ echo "Finfoot-SSC clock tree of $(CLOCK_DB) with $(CLOCK_SPEF)"; \
+	  echo "Written by make clock-report, one session of scripts/clock_report.tcl for each corner"; echo; \
 	  for corner in $(CLOCK_CORNERS); do cat $(CLOCK_LOG_DIR)/$$corner.txt 2>/dev/null || { echo "Corner $$corner: no table"; echo; }; done; \
 	  echo "$$verdict"; } > $(CLOCK_REPORT); \
 	echo "clock report: $(CLOCK_REPORT)"; \

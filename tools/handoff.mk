@@ -6,7 +6,7 @@ HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func scan
 HANDOFF_SPEF_CORNERS := ss tt ff
-HANDOFF_RELEASE := finfoot_ssc.lef finfoot_ssc_ss.lib finfoot_ssc_ff.lib
+HANDOFF_RELEASE := finfoot_ssc.lef finfoot_ssc_ss.lib finfoot_ssc_ff.lib finfoot_ssc_clock.rpt
 
 # The database as given, relative to the checkout when it lies inside it, so
 # that the views' headers read the same wherever the checkout is
@@ -60,8 +60,9 @@ handoff:
 	test $$clock -eq 0 || echo "handoff: the clock report is written but misses a limit, see $(HANDOFF_DIR)/finfoot_ssc_clock.rpt"; \
 	echo "HANDOFF PASS: $(HANDOFF_DIR) from $(HANDOFF_DB)"
 
-# Renew the committed abstract and timing models. They must come from the
-# database that sign-off reads, so another PNR_DIR is refused.
+# Renew the committed abstract, timing models and clock-tree report. They
+# must come from the database that sign-off reads, so another PNR_DIR is
+# refused.
 handoff-release: handoff
 	@test "$(HANDOFF_DB)" = "$(BUILD)/pnr/7_finish.odb" -a "$(HANDOFF_DIR)" = "$(BUILD)/handoff" \
 	  || { echo "handoff release: views of $(HANDOFF_DB) in $(HANDOFF_DIR) are not the sign-off's"; exit 1; }
