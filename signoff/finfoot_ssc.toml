@@ -125,3 +125,7 @@ built = "build/handoff/finfoot_ssc_ss.lib"
 [[rebuilt]]
 committed = "handoff/finfoot_ssc_ff.lib"
 built = "build/handoff/finfoot_ssc_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/finfoot_ssc_clock.rpt"
+built = "build/handoff/finfoot_ssc_clock.rpt"
