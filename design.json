@@ -88,7 +88,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=gating",
+      "+test=lane_gating",
       "+test=reset_each",
       "+test=reset_all +seed=1",
       "+test=crossing_resets",
