@@ -8,7 +8,7 @@ BENCH_PERIOD_NS := 0.711111
 BENCH_THREADS ?= 2
 
 # Runs as design.json names them; the sign-off adds the core period last
-BENCH_RUNS := workload gating reset_each reset_all crossing_resets skew_sweep burst_lengths \
+BENCH_RUNS := workload lane_gating reset_each reset_all crossing_resets skew_sweep burst_lengths \
               tod_corrections beacon_errors table_collisions backpressure calendar_sweep
 BENCH_ARGS_reset_all := +seed=1
 
