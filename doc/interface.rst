@@ -40,6 +40,12 @@ Port            Dir Edge    Description
 
 The three clocks are asynchronous to each other.
 
+Every output of the core domain changes only just after a rising edge of
+``core_clk``, and every APB output just after a rising edge of ``apb_pclk``,
+so you can sample each at the next rising edge of its clock. The exception is
+a reset input falling, at which the ready and valid outputs of its domain fall
+at once (see Stream handshakes).
+
 Host streams (north edge, ``core_clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -290,9 +296,11 @@ Clock gates
 
 Each lane's TX and RX share one regional clock gate. It is open in slot
 ``k`` if the lane's calendar has a TX or RX burst in slot ``k``, ``k+1`` or
-``k+2``, if a TX buffer holds an unsent or partly written burst, if an RX
-buffer holds words that the host has not taken, if ``host_tx_valid`` is high
-while a TX buffer is free, or while the core reset is active. Before the gate
+``k+2``, if a TX buffer holds an unsent or partly written burst, while a TX
+burst is still on the line, if an RX buffer holds words that the host has not
+taken, if ``host_tx_valid`` is high while a TX buffer is free, or while the
+core reset is active. A burst that has started therefore leaves whole, even
+if its calendar entry is cleared after the TX decision. Before the gate
 closes, the lane lowers ``host_tx_ready``, ``host_rx_valid``,
 ``sd_tx_valid`` and ``sd_rx_ready``. While the gate is closed these outputs
 stay low, and words offered on ``sd_rx_valid`` are not taken and are counted
@@ -403,8 +411,9 @@ the TX reads of every lane, the RX writes of every lane and the APB access.
 Every request is granted within ``2*LANES + 1`` cycles once the tables are
 ready, and completes 3 cycles after its grant. An APB access to the tables
 completes within 16 core cycles of reaching the core once STATUS.TABLES_READY
-is high. Requests to one entry in one cycle are served one after the
-other in the arbiter's order, which is free. Each completes as if alone in
+is high. Requests that meet in one bank are served one after the other in
+the arbiter's order, which is free, so only the bound above holds for each.
+Requests to one entry in one cycle each complete as if alone in
 that order: a read returns the whole old or the whole new entry, and of two
 writes one is kept whole. PHASE and LATENCY of one peer are written together
 by an RX lane.
@@ -414,8 +423,9 @@ Registers
 
 APB accesses cross into the core, so each takes several APB cycles. An access
 while the core is in reset ends with ``apb_pslverr`` high and reads zero. An
-access to an address outside the map also ends with ``apb_pslverr``. Writes
-to read-only registers are ignored. A reset of the APB domain alone loses only
+access to an address outside the map also ends with ``apb_pslverr`` and has
+no effect. Every other access ends with ``apb_pslverr`` low, whatever the
+access before it. Writes to read-only registers are ignored. A reset of the APB domain alone loses only
 the access in flight; a write in flight may or may not take effect. An access
 that was already waiting when a core reset ended is answered with
 ``apb_pslverr`` and has no effect, because it may have been cut by the reset.
