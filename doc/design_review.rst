@@ -60,7 +60,7 @@ Plan review
        ``host_rx_valid``, ``sd_tx_valid`` and ``sd_rx_ready`` and reports
        idle. ``host_tx_valid`` with a free buffer opens the gate, and words
        offered to a gated lane are counted.
-     - ``+test=gating``: ``host_tx_valid`` held across the close, the next
+     - ``+test=lane_gating``: ``host_tx_valid`` held across the close, the next
        burst starting at every cycle from 4 before to 4 after the close
        decision, ``sd_rx_valid`` while gated
    * - R5
@@ -118,7 +118,7 @@ Plan review
      - medium
      - The gate looks two slots ahead and opens for a burst in ``s``,
        ``s+1`` or ``s+2``.
-     - ``+test=gating``: gated edges from reopening to the first TX buffer
+     - ``+test=lane_gating``: gated edges from reopening to the first TX buffer
        read, at least 256
    * - R11
      - The ports had one ``scan_in`` and one ``scan_out``, while at least
