@@ -12,10 +12,9 @@ The block is 265.0 x 166.0 um (43,990 um²). That outline was set by the
 trial route of run record "Outline for 62% utilization", which landed at
 61.8% utilization, and the specification's limits now hold the die area to
 it. The coordinates, clock arrivals, chain lengths and IR figures below come
-from the routed database of commit a3d0758 and from the whole sign-off run
-on that database (run record "Whole sign-off on the 265 x 166 um outline").
-Each section names the run behind its figures. The release run will refresh
-them.
+from the routed database of commit 2d31170 and from the release run on
+commit 2d31170, which is the whole sign-off run on that database. Each
+section names the run behind its figures.
 
 Hand-off views
 --------------
@@ -111,8 +110,8 @@ Outline and keep-out
 --------------------
 
 Coordinates are in um from the die's southwest corner. The table is read
-from the routed database of commit a3d0758, and the core's size is the
-sign-off run's figure.
+from the routed database of commit 2d31170, and the core's size is the
+figure of the release run on commit 2d31170.
 
 ============= ================================= =========================
 Feature       Place (um)                        Layers
@@ -175,7 +174,7 @@ about 0.321 um apart on the north edge (0.107 um for lane 3), 0.374 um on the
 south edge and 0.696 um on the west edge.
 
 The table gives the first and last pin of each group in the routed database
-of commit a3d0758, at the centre of its shape. North pins lie at y = 165.75
+of commit 2d31170, at the centre of its shape. North pins lie at y = 165.75
 um, south pins at y = 0.25 um and west pins at x = 0.25 um, so the table
 gives x on the north and south edges and y on the west edge.
 
@@ -216,8 +215,8 @@ at the north edge, just west of the keep-out, where the block's trunk starts
 on the west edge.
 
 The arrival in the table is the mean latency from the clock pin to the
-clock pins of the registers on port paths, as the whole sign-off run on
-commit a3d0758 measured it. The port budgets count from this arrival. When
+clock pins of the registers on port paths, as the release run on commit
+2d31170 measured it. The port budgets count from this arrival. When
 you build the chip's clock tree, treat each clock pin of the block as a sink
 with this delay at the corner that you balance, so that your registers at
 the block's ports are clocked together with the block's own.
@@ -225,18 +224,17 @@ the block's ports are clocked together with the block's own.
 ============ =========== ================================ ======== ======== ========
 Clock        Frequency   Source                           SS (ps)  TT (ps)  FF (ps)
 ============ =========== ================================ ======== ======== ========
-``core_clk`` 1.40625 GHz chip PLL, the line rate over 64     347.8    266.4    220.9
-``bcn_clk``  312.5 MHz   timing channel's 10 Gb/s CDR         83.9     61.0     48.8
-``apb_pclk`` 100 MHz     configuration bus                    88.1     68.4     58.2
+``core_clk`` 1.40625 GHz chip PLL, the line rate over 64     348.0    267.3    222.1
+``bcn_clk``  312.5 MHz   timing channel's 10 Gb/s CDR         96.9     71.1     57.2
+``apb_pclk`` 100 MHz     configuration bus                    83.6     64.5     54.3
 ============ =========== ================================ ======== ======== ========
 
-The same run found the 1,334 core port registers within 8.6 ps of the mean
-at SS, and the beacon and APB port registers within 1 ps. In scan shift mode
-all three clock ports carry the 100 MHz tester clock, and the arrivals are
-the same. The flow has changed the clock trunk and the local trees since
-commit a3d0758, so the release run will move these figures. The clock-tree
-report among the hand-off views gives the trunk arrival at each regional
-gate and the insertion and skew of each region.
+The same run found the 1,334 core port registers within 6.9 ps of the mean at
+SS, 9.2 ps at TT and 11.8 ps at FF, and the beacon and APB port registers
+within 1.2 ps at every corner. In scan shift mode all three clock ports carry
+the 100 MHz tester clock, and the arrivals are the same. The clock-tree
+report among the hand-off views gives the trunk arrival at each regional gate
+and the insertion and skew of each region.
 
 Resets
 ------
@@ -353,11 +351,32 @@ ignored and ``scan_out`` is low. ``test_mode`` and ``scan_en`` are constant
 in each mode and have no budget, and the reset pins have none either (see
 Resets).
 
-The ports set the block's tightest margins in the whole sign-off run on
-commit a3d0758: a setup slack of 19.5 ps at SS from ``host_rx_ready[1]``,
-and a hold slack of 2.4 ps at FF from ``bcn_data[16]``. Treat the budgets
-and the minimum of 0 as hard limits, because these ports have almost no
-margin left.
+The ports set the block's tightest margins in the release run on commit
+2d31170. The worst setup path at SS and the worst hold path at FF both
+start at an input port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 28 40
+
+   * - Check
+     - Corner
+     - Slack (ps)
+     - Start
+     - End
+   * - setup
+     - SS
+     - 12.9
+     - ``host_rx_ready[3]``
+     - ``g_lane[3].u_rx.u_host.host_rx_data_q[12]$_DFFE_PP_/D``
+   * - hold
+     - FF
+     - 8.9
+     - ``bcn_data[23]``
+     - ``u_bcn_rx.word[23]$_DFF_P_/D``
+
+Treat the budgets and the minimum of 0 as hard limits, because these ports
+have almost no margin left.
 
 Supply pins and IR drop
 -----------------------
@@ -366,7 +385,7 @@ The block has one supply pin (VDD) and one ground pin (VSS). Each is made of
 25 vertical M7 straps, 0.416 um wide at a pitch of 10.8 um, which run from
 y = 1.071 to 164.709 um. The three easternmost straps of each net stop at
 y = 135.928 um, below the keep-out. The table is read from the routed
-database of commit a3d0758 and gives the left edge of each net's first and
+database of commit 2d31170 and gives the left edge of each net's first and
 last strap.
 
 ====== ===== ====== ========== ========= =========
@@ -376,17 +395,18 @@ VDD    M7        25      0.416     2.416   261.616
 VSS    M7        25      0.416     1.872   261.072
 ====== ===== ====== ========== ========= =========
 
-The whole sign-off run on commit a3d0758 found a static drop of 5.47 mV
-(0.78%) on VDD and 5.32 mV (0.76%) on VSS, both at a lane 3 clock buffer near
-(243.2, 71.6) um, against the specification's 3% (21 mV at 0.70 V). It
+The release run on commit 2d31170 found a static drop of 4.83 mV (0.69%) on
+VDD, at a lane 3 clock buffer near (234.8, 82.9) um, and 3.98 mV (0.57%) on
+VSS, at the peer-table SRAM ``u_tables.g_bank[1].u_latency.u_ram`` near
+(60.0, 104.0) um. The specification allows 3% (21 mV at 0.70 V). The run
 assumed the following:
 
 - Each net is fed at an ideal supply over the whole length of its 25 M7
   straps, with no resistance above them. The sign-off configuration names no
   other feed points.
 - The corner is TT at 0.70 V, in functional mode.
-- The activity comes from the testbench's sustained workload run (121 mW in
-  all), simulated without cell delays, so glitch power is left out.
+- The activity comes from the testbench's sustained workload run (119.8 mW
+  in all), simulated without cell delays, so glitch power is left out.
 - Each ``fakeram_256x64`` draws the specification's 3 mW and each
   ``fakeram7_256x32`` 1.5 mW, added to what the kit's SRAM views give. The
   SRAMs take 95 mW of the total, so the drop is an estimate.
@@ -422,10 +442,10 @@ The 22 chains hold 15,926 flops, all of the block's flops but the first
 stages of the nine synchronizers and the six flops of the three reset
 synchronizers. Each chain stays in one clock domain and one region, and was
 stitched by location after placement. The table gives the chains of the
-routed database of commit a3d0758, traced from ``scan_in`` to ``scan_out``
-on its netlist. The scan shift simulation on that netlist flushed all 22
-chains. An inverting chain shows at ``scan_out`` the complement of the bit
-shifted in.
+routed database of commit 2d31170, traced from ``scan_in`` to ``scan_out`` on
+its netlist. The scan shift simulation of the release run on that netlist
+flushed all 22 chains. An inverting chain shows at ``scan_out`` the
+complement of the bit shifted in.
 
 ======== ============ ================ ================== =========
 Chains   Clock        Region           Flops              Inverting
@@ -459,7 +479,7 @@ counts as an estimate. For you this means the following:
   their margins are estimates.
 - No port path passes through an SRAM, because each SRAM's inputs and
   outputs are registered inside the block (Finfoot-SSC plan, section Timing
-  plan). A trace of the routed netlist of commit a3d0758 found no path
+  plan). A trace of the routed netlist of commit 2d31170 found no path
   without a register between a port and an SRAM pin. The port budgets, the
   port margins above and the block's timing views at its ports do not rest
   on the SRAM views.
