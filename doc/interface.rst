@@ -425,8 +425,9 @@ APB accesses cross into the core, so each takes several APB cycles. An access
 while the core is in reset ends with ``apb_pslverr`` high and reads zero. An
 access to an address outside the map also ends with ``apb_pslverr`` and has
 no effect. Every other access ends with ``apb_pslverr`` low, whatever the
-access before it. Writes to read-only registers are ignored. A reset of the APB domain alone loses only
-the access in flight; a write in flight may or may not take effect. An access
+access before it. Writes to read-only registers are ignored. A reset of the
+APB domain alone loses only the access in flight; a write in flight may or
+may not take effect. An access
 that was already waiting when a core reset ended is answered with
 ``apb_pslverr`` and has no effect, because it may have been cut by the reset.
 ``apb_prdata`` is unknown until the first access completes. Counters are 16
