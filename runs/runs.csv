@@ -20,3 +20,4 @@ route-6,finish,265 x 166,17.1,0.0,2.6,0,0,26040,61.8,,5.7,Outline for 62% utiliz
 route-7,routing,265 x 166,13.3,0.0,4.0,0,0,,,,,Hold margin and insertion
 eco-7,eco,265 x 166,13.2,0.0,9.0,0,0,,,,,Hold margin and insertion
 signoff-timing-7,signoff timing,265 x 166,12.9,0.0,8.9,0,0,26000,61.7,,6.7,Hold margin and insertion
+release-1.0,signoff,265 x 166,12.9,0.0,8.9,0,0,26000,61.7,63968,6.7,Release 1.0
