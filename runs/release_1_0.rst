@@ -73,3 +73,40 @@ Not run or not judged: sign-off marks frozen (no ECO configuration), antenna
 listed) and record (written by ``--record``) not applicable. Its DRC ran on 92
 of the die's 459 windows. The SRAMs' timing, power and IR share rest on their
 typical views and are estimates.
+
+Each check of the release run, as its report printed it::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      4 of 4 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  crossings    13 of 13 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        5 of 5 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          22 of 22 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed
