@@ -211,3 +211,88 @@ Second review
      - A buffer is released to the host only after a good CRC-32, and is
        otherwise discarded and counted.
      - ``+test=backpressure``
+
+Review of the lane gate hold
+----------------------------
+
+The lane gate hold of release 1.1 (GATE_HOLD), and the rule for when the core
+reset ends on the APB side, were reviewed before the RTL change by a reviewer
+who had no part in them and was given only the Finfoot-SSC interface, the
+Finfoot-SSC plan and the change. Six faults were reported. H1 held in part:
+the bridge as built meets the edge that the rule names, but the rule claimed a
+certain outcome for accesses that can go either way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The first text said that an access set up before the edge where the
+       core reset ends for the APB side always ends with ``apb_pslverr``.
+       With ``core_rst_n`` rising well clear of a ``core_clk`` edge and an
+       ``apb_pclk`` edge 0.4 ns after the core's release, the bridge sees the
+       core running two APB edges earlier, and such an access completes
+       normally. The reviewer also took the edge itself as unreachable. The
+       bridge decides from its synchronizer's output at the second edge after
+       the setup, so its latest view of the release (both first stages late)
+       still lets an access set up at that edge complete.
+     - high
+     - Only an access set up while ``core_rst_n`` is low is sure to end with
+       ``apb_pslverr``. One set up at the second ``apb_pclk`` edge after the
+       third ``core_clk`` edge that follows the rise, or later, completes
+       normally, and one set up between may end either way. No RTL change.
+     - ``+test=reset_each`` and ``+test=crossing_resets`` place the access
+       after each core reset at that edge
+   * - H2
+     - The Registers section still said that an access while the core is in
+       reset, or one waiting when the core reset ends, ends with
+       ``apb_pslverr``, which the new window contradicts for an access set up
+       just before the edge.
+     - medium
+     - The outcome is stated once, by setup edge, and the older sentences are
+       replaced by it.
+     - As H1
+   * - H3
+     - "As if the calendar had a burst in every slot" could be read as calendar
+       entries, which would keep a cleared lane open for up to three more
+       slots (about 475 ns) and make STATUS read after the clearing write show
+       the gate still open.
+     - medium
+     - The hold is one more open request of the lane, beside the calendar.
+       With nothing else open, the outputs are lowered and the enable falls
+       within 4 ``core_clk`` cycles of the clear, before the write completes.
+     - ``+test=lane_gating``: the enable is checked every cycle after a clear
+       in mid-slot, and STATUS after the clearing write
+   * - H4
+     - Words offered while the gate was open but ``sd_rx_ready`` was low (the
+       cycles before a close and after a reopen) were refused and counted
+       nowhere, so the SerDes count and GATED_WORDS did not add up to the
+       words offered, which defeats the bring-up count that the hold serves.
+     - medium
+     - GATED_WORDS counts every word offered while ``sd_rx_ready`` is low
+       outside the core reset. RTL change in the register file.
+     - ``+test=lane_gating``: words offered every cycle across hold set and
+       clear, with accepted plus GATED_WORDS equal to offered
+   * - H5
+     - A burst written into a held lane with no TX slot kept the gate open
+       after the clear for as long as it waited, which the text, saying that a
+       waiting burst "still finishes first", did not tell.
+     - medium
+     - The text states that such a burst keeps the gate open until it is sent
+       in a TX slot, and that you give the lane its TX slots or stop the host
+       before the clear. This is the 1.0 rule for a waiting burst, so no RTL
+       change.
+     - ``+test=lane_gating``: a burst written while held with no TX slot keeps
+       the gate open after the clear, and leaves whole once a TX slot is
+       written
+   * - H6
+     - GATE_HOLD and STATUS bits above ``LANES-1`` were not defined.
+     - low
+     - They read 0 and ignore writes.
+     - ``+test=lane_gating`` writes all ones to GATE_HOLD and reads back the
+       lane bits alone

@@ -303,9 +303,35 @@ core reset is active. A burst that has started therefore leaves whole, even
 if its calendar entry is cleared after the TX decision. Before the gate
 closes, the lane lowers ``host_tx_ready``, ``host_rx_valid``,
 ``sd_tx_valid`` and ``sd_rx_ready``. While the gate is closed these outputs
-stay low, and words offered on ``sd_rx_valid`` are not taken and are counted
-in RX_STATUS.GATED_WORDS. The outputs rise again no earlier than the second
+stay low, and words offered on ``sd_rx_valid`` are not taken. From release
+1.1, RX_STATUS.GATED_WORDS counts every word offered while ``sd_rx_ready`` is
+low outside the core reset: while the gate is closed, and in the cycles
+before a close and after a reopen in which the outputs are low. Release 1.0
+counts only the words offered to a closed gate. The outputs rise again no earlier than the second
 edge after the gate reopens.
+
+From release 1.1, GATE_HOLD keeps a lane's gate open for link bring-up,
+when a lane must stay clocked with an empty calendar. While bit ``i`` of
+GATE_HOLD is set, lane ``i``'s gate stays open as it would for a burst in
+every slot: the hold is one more open request of the lane, beside the
+calendar, the buffers and the host. The enable rises at the first edge of
+``core_clk`` after the bit is set in the core, STATUS bit ``[8+i]`` reads 1,
+and the tables-and-servo gate follows as for any open lane gate. The hold
+changes nothing else, and the calendar alone decides when a burst is sent or
+searched for. An open lane with no burst scheduled takes every word that the
+SerDes offers (``sd_rx_ready`` is high), so the SerDes sees each word
+accepted and can count it. The lane searches such words for no preamble and
+stores none of them. Its ``sd_tx_valid`` stays low, and ``host_tx_ready``
+follows the buffers as in any open lane.
+
+When the bit is cleared, the hold's request ends at once. If nothing else
+keeps the gate open, the lane lowers its outputs and the enable falls
+within 4 ``core_clk`` cycles of the clear. Both happen before the
+write completes on the APB side, so a STATUS read after the write shows the
+gate closed. A burst on the line finishes first. A burst waiting in a TX
+buffer keeps the gate open until it is sent in a TX slot of the calendar, so
+give the lane its TX slots, or keep the host from writing, before you clear
+the bit.
 
 The tables-and-servo gate is open while any lane gate is open, from the
 beacon's sync word until the servo has applied its correction, while an APB
@@ -421,26 +447,43 @@ by an RX lane.
 Registers
 ---------
 
-APB accesses cross into the core, so each takes several APB cycles. An access
-while the core is in reset ends with ``apb_pslverr`` high and reads zero. An
+APB accesses cross into the core, so each takes several APB cycles. An
 access to an address outside the map also ends with ``apb_pslverr`` and has
 no effect. Every other access ends with ``apb_pslverr`` low, whatever the
 access before it. Writes to read-only registers are ignored. A reset of the
 APB domain alone loses only the access in flight; a write in flight may or
-may not take effect. An access
-that was already waiting when a core reset ended is answered with
-``apb_pslverr`` and has no effect, because it may have been cut by the reset.
+may not take effect.
+
+The APB side sees the core reset through two synchronizers: the core's own
+two-stage reset synchronizer on ``core_clk``, then a two-stage synchronizer on
+``apb_pclk`` in the bridge. Either first stage may resolve one edge late, and
+the bridge decides an access from its synchronizer's output two edges after
+the setup phase (``apb_psel`` high at a rising edge of ``apb_pclk``). The
+outcome therefore follows from the setup edge:
+
+- An access set up while ``core_rst_n`` is low ends with ``apb_pslverr``,
+  reads zero and has no effect.
+- An access set up at the second rising edge of ``apb_pclk`` after the third
+  rising edge of ``core_clk`` that follows the rise of ``core_rst_n``, or
+  later, completes normally. For the APB side, the core reset ends at that
+  edge.
+- An access set up between the two may end either way. If it ends with
+  ``apb_pslverr``, it has no effect.
+
+An access in flight when a core reset starts may end either way too.
 ``apb_prdata`` is unknown until the first access completes. Counters are 16
 bits, saturate, and are cleared by the core reset only. A calendar entry takes
 effect for the next slot if it is written before slot cycle 253; one written
 in slot cycles 253 to 255 may take effect a schedule cycle later. STATUS bits
-[11:8] show each lane gate's enable.
+[11:8] show each lane gate's enable. GATE_HOLD bits ``[31:LANES]`` and STATUS
+bits ``[11:8+LANES]`` read 0, and writes to them are ignored.
 
 =========================== ============= ====== ===========================================
 Address                     Name          Access Fields (reset value)
 =========================== ============= ====== ===========================================
 ``0x0000``                  ID            RO     ``[31:16]`` ``16'h55C5``, ``[15:8]`` LANES,
-                                                 ``[7:0]`` ``8'h01``
+                                                 ``[7:0]`` ``8'h02`` (``8'h01`` in
+                                                 release 1.0)
 ``0x0004``                  CONTROL       RW     ``[9:0]`` OWN_PEER (0)
 ``0x0008``                  FRAME         RW     ``[7:0]`` G (16), ``[15:8]`` L (4),
                                                  ``[19:16]`` P (1), ``[31:24]``
@@ -455,6 +498,8 @@ Address                     Name          Access Fields (reset value)
                                                  ``[11:8]`` lane gate open
 ``0x001C``                  BEACON_ERRORS RO     ``[15:0]`` BAD, ``[31:16]`` OVERRUNS
 ``0x0020``                  SERVO_ERROR   RO     ``[31:0]`` last phase error ``e``
+``0x0024``                  GATE_HOLD     RW     ``[LANES-1:0]`` HOLD, one bit a lane (0);
+                                                 from release 1.1, unmapped before
 ``0x0040 + 0x10*i``         RX_ERRORS     RO     ``[15:0]`` CRC_ERRORS, ``[31:16]`` DROPPED
 ``0x0044 + 0x10*i``         RX_STATUS     RO     ``[15:0]`` GATED_WORDS, ``[23:16]``
                                                  SKEW_CLAMPS, ``[31:24]`` MISADDRESSED
@@ -487,4 +532,6 @@ Reset           Minimum length                 What it clears
 A core reset ends every burst in flight, on both sides, and the host must
 offer its burst again. A beacon reset drops the beacon being received and the
 held one; the core takes no record from it. An APB access in the first cycle
-after any reset ends completes normally.
+after any reset ends completes normally. For the core reset, that cycle is the
+edge that Registers gives for the APB side. The core reset also clears
+GATE_HOLD, so every held gate closes under the normal rule after it.
