@@ -16,7 +16,7 @@ SIGNOFF_SDC_PROCS := /opt/signoff/sdc.tcl
 
 export PLATFORM_DIR THREADS
 
-.PHONY: synth floorplan scan pdn place cts route eco finish gds picture check-floorplan
+.PHONY: synth floorplan scan pdn place cts route repair finish gds picture check-floorplan
 
 # Run a stage only when the hash of the tools' versions, its command and its
 # input files has changed. Arguments: stage name, input files, output file,
@@ -100,7 +100,7 @@ ECO_RUN = input=$(PNR_DIR)/6_route; \
   done; \
   cp $$input.spef $(PNR_DIR)/6_eco.spef && cp $$input.odb $(PNR_DIR)/6_eco.odb
 
-eco: route
+repair: route
 	$(call run_stage,eco,$(FLOW_COMMON) $(ECO_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/6_route.odb $(PNR_DIR)/6_route.spef,\
 	  $(PNR_DIR)/6_eco.odb,$(ECO_RUN))
 
@@ -108,7 +108,7 @@ eco: route
 FINISH_SCRIPTS := flow/finish.tcl flow/scenes.tcl flow/hooks.tcl flow/clock_report.tcl flow/timing.tcl \
   constraints/func.sdc constraints/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
-finish: eco
+finish: repair
 	$(call run_stage,finish,$(FLOW_COMMON) $(FINISH_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/6_eco.odb,\
 	  $(PNR_DIR)/final.def,$(LAYOUT_RUN) flow/finish.tcl)
 

@@ -7,6 +7,7 @@ HANDOFF_CORNERS := ss ff
 HANDOFF_MODES := func scan
 HANDOFF_SPEF_CORNERS := ss tt ff
 HANDOFF_RELEASE := finfoot_ssc.lef finfoot_ssc_ss.lib finfoot_ssc_ff.lib finfoot_ssc_clock.rpt
+HANDOFF_COMMITTED ?= handoff
 
 # The database as given, relative to the checkout when it lies inside it, so
 # that the views' headers read the same wherever the checkout is
@@ -66,8 +67,8 @@ handoff:
 handoff-release: handoff
 	@test "$(HANDOFF_DB)" = "$(BUILD)/pnr/7_finish.odb" -a "$(HANDOFF_DIR)" = "$(BUILD)/handoff" \
 	  || { echo "handoff release: views of $(HANDOFF_DB) in $(HANDOFF_DIR) are not the sign-off's"; exit 1; }
-	@mkdir -p handoff
+	@mkdir -p $(HANDOFF_COMMITTED)
 	@for view in $(HANDOFF_RELEASE); do \
-	  if cmp -s $(HANDOFF_DIR)/$$view handoff/$$view; then echo "handoff release: handoff/$$view unchanged"; \
-	  else cp $(HANDOFF_DIR)/$$view handoff/$$view && echo "handoff release: handoff/$$view renewed"; fi; \
+	  if cmp -s $(HANDOFF_DIR)/$$view $(HANDOFF_COMMITTED)/$$view; then echo "handoff release: $(HANDOFF_COMMITTED)/$$view unchanged"; \
+	  else cp $(HANDOFF_DIR)/$$view $(HANDOFF_COMMITTED)/$$view && echo "handoff release: $(HANDOFF_COMMITTED)/$$view renewed"; fi; \
 	done
