@@ -29,31 +29,46 @@ SIM_MODELS := tb/models/kit_cells.sv $(MODEL_FILES)
 lint: models
 	verilator --lint-only -Wall -Wno-fatal -Irtl $(RTL_FILES) $(SIM_MODELS) --top-module $(TOP)
 
-# Sign-off: the block built to GDS, its hand-off views, the whole sign-off
-# run, then every own check. Each step runs even after a failure,
-# and the target fails unless all of them pass and the verdict is PASS.
+# Sign-off of both releases: 1.0 built to GDS and 1.1 built as an ECO on it,
+# each with its hand-off views, its whole sign-off run and every own check on
+# its layout. Each step runs even after a failure, and the target fails unless
+# all of them pass and both verdicts are PASS.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
+SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/full_eco1
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-report utilization slvt-share check-floorplan check-scan scan-shift xcheck equiv
 
-signoff: gds
-	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@status=0; \
-	echo "signoff: hand-off views, which the whole run compares with the committed ones"; \
-	if $(MAKE) --no-print-directory handoff; then results="handoff: PASS"; else results="handoff: FAIL"; status=1; fi; \
-	echo "signoff: whole run into $(SIGNOFF_OUT)"; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_OUT).log; \
+# Own checks on the ECO layout, which has no placement stage of its own: the
+# change's database stands for the placed one
+ECO_CHECK_ARGS = BUILD=$(BUILD)/eco RTL_DIR=$(BUILD)/eco/src/rtl PLACED_DB=$(BUILD)/eco/pnr/6_change.odb \
+  CHECK_DB=$(BUILD)/eco/pnr/6_change.odb
+
+# Arguments: label, handoff target, configuration, out folder, make arguments
+# for the own checks
+define signoff_release
+	echo "signoff $(1): hand-off views, which the whole run compares with the committed ones"; \
+	if $(MAKE) --no-print-directory $(2); then results="$$results\n$(1) handoff: PASS"; \
+	else results="$$results\n$(1) handoff: FAIL"; status=1; fi; \
+	echo "signoff $(1): whole run into $(4)"; \
+	signoff run $(3) -j $(SIGNOFF_JOBS) --out $(4) $(SIGNOFF_ARGS) 2>&1 | tee $(4).log; \
 	code=$${PIPESTATUS[0]}; \
-	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(SIGNOFF_OUT).log | tail -1); \
-	test $$code -eq 0 && test "$${verdict%% *}" = SIGNOFF && test "$$(echo $$verdict | cut -d' ' -f2)" = PASS || status=1; \
-	results="$$results\nsign-off: $${verdict:-no verdict line (exit $$code)}"; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(4).log | tail -1); \
+	test $$code -eq 0 && test "$$(echo $$verdict | cut -d' ' -f2)" = PASS || status=1; \
+	results="$$results\n$(1) sign-off: $${verdict:-no verdict line (exit $$code)}"; \
 	for check in $(OWN_CHECKS); do \
-	  echo "signoff: own check $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then results="$$results\n$$check: PASS"; \
-	  else results="$$results\n$$check: FAIL"; status=1; fi; \
-	done; \
-	echo "== make signoff summary"; printf "$$results\n"; \
+	  echo "signoff $(1): own check $$check"; \
+	  if $(MAKE) --no-print-directory $(5) $$check; then results="$$results\n$(1) $$check: PASS"; \
+	  else results="$$results\n$(1) $$check: FAIL"; status=1; fi; \
+	done
+endef
+
+signoff: gds eco
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_ECO_OUT))
+	@status=0; results=""; \
+	$(call signoff_release,1.0,handoff,signoff/$(TOP).toml,$(SIGNOFF_OUT),); \
+	$(call signoff_release,1.1,eco-handoff,signoff/$(TOP)_eco1.toml,$(SIGNOFF_ECO_OUT),$(ECO_CHECK_ARGS)); \
+	echo "== make signoff summary"; printf "$$results\n" | sed '/^$$/d'; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS"; else echo "MAKE SIGNOFF FAIL"; fi; \
 	exit $$status
 
