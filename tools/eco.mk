@@ -8,7 +8,7 @@ ECO_BUILD := $(BUILD)/eco
 ECO_SOURCE := $(ECO_BUILD)/src
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl ECO_START_PNR=$(PNR_DIR)
 
-.PHONY: eco eco-source eco-test eco-stages eco-change eco-repair eco-names eco-finish eco-gds eco-handoff eco-handoff-release
+.PHONY: eco eco-source eco-test eco-stages eco-change eco-repair eco-names eco-finish eco-gds eco-handoff eco-handoff-release eco-report
 
 # Patched copy of the RTL, testbench and model
 eco-source:
@@ -73,3 +73,11 @@ eco-handoff:
 
 eco-handoff-release:
 	$(ECO_MAKE) handoff-release HANDOFF_COMMITTED=handoff/1.1
+
+# Clock arrival at the change's new flops against their leaf net, at SS and FF
+eco-report:
+	@for corner in SS FF; do \
+	  ECO_CORNER=$$corner ECO_DB=$(ECO_BUILD)/pnr/7_finish.odb ECO_SPEF=$(ECO_BUILD)/pnr/7_finish.spef \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) -threads 2 -no_splash -exit eco/report.tcl 2>&1 \
+	    | grep -E '^(eco report|Error)'; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
