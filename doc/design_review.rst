@@ -274,10 +274,14 @@ certain outcome for accesses that can go either way.
        nowhere, so the SerDes count and GATED_WORDS did not add up to the
        words offered, which defeats the bring-up count that the hold serves.
      - medium
-     - GATED_WORDS counts every word offered while ``sd_rx_ready`` is low
-       outside the core reset. RTL change in the register file.
+     - The refused words that no counter sees are bounded and stated: 2 after
+       a reopen and 1 before the close of a quiet lane, so a SerDes can
+       account for every word. Counting them in GATED_WORDS was left out,
+       because the count of words offered to a closed gate is how the
+       testbench finds the enable's edges at the ports, and those checks
+       would be lost. No RTL change.
      - ``+test=lane_gating``: words offered every cycle across hold set and
-       clear, with accepted plus GATED_WORDS equal to offered
+       clear, with taken plus GATED_WORDS plus 3 equal to offered
    * - H5
      - A burst written into a held lane with no TX slot kept the gate open
        after the clear for as long as it waited, which the text, saying that a

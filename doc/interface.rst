@@ -303,11 +303,13 @@ core reset is active. A burst that has started therefore leaves whole, even
 if its calendar entry is cleared after the TX decision. Before the gate
 closes, the lane lowers ``host_tx_ready``, ``host_rx_valid``,
 ``sd_tx_valid`` and ``sd_rx_ready``. While the gate is closed these outputs
-stay low, and words offered on ``sd_rx_valid`` are not taken. From release
-1.1, RX_STATUS.GATED_WORDS counts every word offered while ``sd_rx_ready`` is
-low outside the core reset: while the gate is closed, and in the cycles
-before a close and after a reopen in which the outputs are low. Release 1.0
-counts only the words offered to a closed gate. The outputs rise again no earlier than the second
+stay low, and words offered on ``sd_rx_valid`` are not taken and are counted
+in RX_STATUS.GATED_WORDS. Words refused while the gate is still or already
+open, with ``sd_rx_ready`` low, are counted nowhere: the 2 cycles after a
+reopen, and the cycles from the fall of the outputs to the fall of the enable
+before a close, 1 when the lane is quiet. So the words that a SerDes offers
+across one open and close of a quiet lane are those it saw taken, those in
+GATED_WORDS and 3 more. The outputs rise again no earlier than the second
 edge after the gate reopens.
 
 From release 1.1, GATE_HOLD keeps a lane's gate open for link bring-up,

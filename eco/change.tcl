@@ -179,7 +179,9 @@ foreach register $eco_registers {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $master_name -> drive vt]} {
     error "change: new register $name is a $master_name, which has no scan twin"
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  # Escape the bus brackets as the netlist reader does for every register
+  set db_name [string map {[ \\[ ] \\]} $name]
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $db_name]
   [$inst findITerm D] connect [dict get $nets $d_net]
   [$inst findITerm QN] connect [dict get $nets $q_net]
   lappend added $inst

@@ -11,6 +11,3 @@ u_gate_ctrl.tables_enable_q*
 u_regfile.cfg_gate_hold[*
 u_regfile.rdata[*
 u_regfile.err*
-
-# Register file: the gated-word samples count every refused word
-u_regfile.g_lane[*].gated_word*

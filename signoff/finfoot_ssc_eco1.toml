@@ -2,6 +2,11 @@
 # a functional ECO on the routed database of release 1.0
 include = "signoff/finfoot_ssc_eco1.limits.toml"
 name = "finfoot_ssc_eco1"
+
+# The proofs compare the layout, which keeps 1.0's logic, with a fresh
+# synthesis of the patched RTL, whose unchanged parts differ in structure
+# and take longer to prove than 1.0's own
+patience = 3
 design = "build/eco/design.json"
 
 # Layout views
@@ -133,19 +138,19 @@ committed = "handoff/1.1/finfoot_ssc_clock.rpt"
 built = "build/eco/handoff/finfoot_ssc_clock.rpt"
 
 # Bounds on the change, set from the patched RTL's synthesis before the ECO
-# ran: the cones hold C = 860 cells (856 gates and the 4 new flops), with
-# I = 860 nets inside them and E = 1,236 nets at their edges. Repair may add as
+# ran: the cones hold C = 841 cells (837 gates and the 4 new flops), with
+# I = 841 nets inside them and E = 1,232 nets at their edges. Repair may add as
 # many cells again as the cones hold; the old logic that goes is no larger
 # than the cones that replace it; no old cell moves or changes size; and the
 # nets routed again are at most twice those that the change touches (inside,
 # at the edges, and about C nets of removed cells).
 [[goal]]
 figure = "cells_added"
-max = 1720
+max = 1682
 
 [[goal]]
 figure = "cells_removed"
-max = 860
+max = 841
 
 [[goal]]
 figure = "cells_moved"
@@ -157,7 +162,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5912
+max = 5828
 
 # The ECO keeps release 1.0's ports, pins, outline, clock tree and placement.
 # The only changes allowed are the four GATE_HOLD scan flops, which join the
@@ -396,7 +401,6 @@ except = [
   "_105450_",
   "_105451_",
   "_105828_",
-  "_106511_",
   "_107041_",
   "_107093_",
   "_107094_",
@@ -496,7 +500,6 @@ except = [
   "_108870_",
   "_108871_",
   "_108990_",
-  "_109108_",
   "_109134_",
   "_109144_",
   "_109229_",
@@ -612,10 +615,8 @@ except = [
   "_109531_",
   "_109543_",
   "_109544_",
-  "_109620_",
   "_109656_",
   "_109657_",
-  "_109719_",
   "_109773_",
   "_109774_",
   "_109795_",
@@ -857,7 +858,6 @@ except = [
   "_114411_",
   "_114421_",
   "_114422_",
-  "hold13048",
   "load_slew7690",
   "rebuffer115",
   "rebuffer117",
@@ -920,9 +920,6 @@ except = [
   "rebuffer5280",
   "rebuffer5287",
   "rebuffer5298",
-  "rebuffer5439",
-  "rebuffer5440",
-  "rebuffer5442",
   "rebuffer5453",
   "rebuffer5530",
   "rebuffer5542",
@@ -935,14 +932,12 @@ except = [
   "rebuffer6110",
   "rebuffer6113",
   "rebuffer6147",
-  "rebuffer6150",
   "rebuffer6198",
   "rebuffer6244",
   "rebuffer6257",
   "rebuffer6258",
   "rebuffer6262",
   "rebuffer6271",
-  "rebuffer7695",
   "rebuffer7714",
   "rebuffer7719",
   "rebuffer7897",
