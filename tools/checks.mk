@@ -148,7 +148,7 @@ equiv: checks-netlist
 	echo "equiv: synthesis with stages in $$run/synth"; \
 	SYNTH_RTL='$(SYNTH_RTL)' SYNTH_PARAMETERS='$(if $(SCAN_CHAINS),SCAN_CHAINS=$(SCAN_CHAINS))' SYNTH_SDC=constraints/func.sdc \
 	  SYNTH_NETLIST=$$run/synth/finfoot_ssc.v SYNTH_REPORTS=$$run/synth THREADS=$(CHECKS_THREADS) \
-	  $(SYNTHESIS) tools/synth.tcl > $$run/synth/log 2>&1 || { echo "equiv: synthesis failed, see $$run/synth/log"; echo "EQUIV FAIL"; exit 1; }; \
+	  $(if $(SYNTH_LIKE),SYNTH_LIKE=$(abspath $(SYNTH_LIKE))) $(SYNTHESIS) $(SYNTH_SCRIPT) > $$run/synth/log 2>&1 || { echo "equiv: synthesis failed, see $$run/synth/log"; echo "EQUIV FAIL"; exit 1; }; \
 	cmp -s $$run/synth/finfoot_ssc.v $(BUILD)/synth/finfoot_ssc.v || \
 	  { echo "equiv: synthesis of $(RTL_DIR) differs from $(BUILD)/synth/finfoot_ssc.v; give the flow's RTL_DIR and SCAN_CHAINS"; echo "EQUIV FAIL"; exit 1; }; \
 	mv $$run/synth/stages $$run/in/stages; \

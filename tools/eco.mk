@@ -6,9 +6,11 @@
 ECO_PATCH := eco/gate_hold.patch
 ECO_BUILD := $(BUILD)/eco
 ECO_SOURCE := $(ECO_BUILD)/src
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl ECO_START_PNR=$(PNR_DIR)
+ECO_CHOICES := $(ECO_BUILD)/base/choices.txt
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SOURCE)/rtl ECO_START_PNR=$(PNR_DIR) \
+  ECO_START_SYNTH=$(SYNTH_NETLIST) SYNTH_SCRIPT=tools/eco_synth.tcl SYNTH_LIKE=$(ECO_CHOICES)
 
-.PHONY: eco eco-source eco-test eco-stages eco-change eco-repair eco-names eco-finish eco-gds eco-handoff eco-handoff-release eco-report
+.PHONY: eco eco-choices eco-source eco-test eco-stages eco-change eco-netlist eco-repair eco-names eco-finish eco-gds eco-handoff eco-handoff-release eco-report
 
 # Patched copy of the RTL, testbench and model
 eco-source:
@@ -19,12 +21,21 @@ eco-source:
 eco-test: eco-source
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) BUILD=build test
 
+# Choices of the 1.0 synthesis, from a run of the ECO's script on the 1.0
+# RTL whose netlist must equal the flow's
+eco-choices: synth
+	$(call run_stage,eco_choices,tools/eco_synth.tcl constraints/func.sdc $(SIGNOFF_SDC_PROCS) $(SYNTH_RTL) $(SYNTH_NETLIST),\
+	  $(ECO_CHOICES),\
+	  SYNTH_RTL='$(SYNTH_RTL)' SYNTH_PARAMETERS='$(if $(SCAN_CHAINS),SCAN_CHAINS=$(SCAN_CHAINS))' SYNTH_SDC=constraints/func.sdc \
+	  SYNTH_NETLIST=$(ECO_BUILD)/base/finfoot_ssc.v SYNTH_REPORTS=$(ECO_BUILD)/base $(SYNTHESIS) tools/eco_synth.tcl && \
+	  cmp $(ECO_BUILD)/base/finfoot_ssc.v $(SYNTH_NETLIST) && echo "eco choices: the netlist equals the flow's")
+
 # The change on the 1.0 database, from the patched RTL's synthesis to GDS
-eco: gds eco-source
+eco: gds eco-source eco-choices
 	$(ECO_MAKE) synth
 	$(ECO_MAKE) eco-stages
 
-eco-stages: eco-gds
+eco-stages: eco-gds eco-netlist
 
 # Fan-in cones of the changed registers, brought into the routed database
 ECO_START_PNR ?= $(PNR_DIR)
@@ -39,6 +50,15 @@ eco-change:
 	  $(PYTHON) eco/cones.py $(SYNTH_NETLIST) eco/registers.txt $(ECO_START_PNR)/final.def $(PNR_DIR)/cones.tcl $(ECO_LEFS) && \
 	  ECO_START=$(ECO_START_PNR)/6_eco ECO_CONES=$(PNR_DIR)/cones.tcl ECO_OUTPUT=$(PNR_DIR)/6_change \
 	  $(LAYOUT_RUN) eco/change.tcl)
+
+# The change applied to the 1.0 synthesized netlist, the gate-level netlist
+# that the layout implements and the whole sign-off proves the layout against
+ECO_START_SYNTH ?= $(SYNTH_NETLIST)
+
+eco-netlist: eco-change
+	$(call run_stage,eco_netlist,eco/netlist.py eco/cones.py $(ECO_START_SYNTH) $(PNR_DIR)/cones.tcl,\
+	  $(SYNTH_DIR)/finfoot_ssc_eco.v,\
+	  $(PYTHON) eco/netlist.py $(ECO_START_SYNTH) $(PNR_DIR)/cones.tcl $(SYNTH_DIR)/finfoot_ssc_eco.v $(ECO_LEFS))
 
 # Repair in the flow's rounds on extracted wires
 ECO_REPAIR_RUN = input=$(PNR_DIR)/6_change; \

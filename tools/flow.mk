@@ -38,13 +38,16 @@ define run_stage
 endef
 
 # Synthesis
+# The ECO's synthesis takes its own script and the choices of an earlier run
 SYNTH_NETLIST := $(SYNTH_DIR)/finfoot_ssc.v
-SYNTH_INPUTS := tools/synth.tcl constraints/func.sdc $(SIGNOFF_SDC_PROCS) $(SYNTH_RTL)
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTH_LIKE ?=
+SYNTH_INPUTS := $(SYNTH_SCRIPT) constraints/func.sdc $(SIGNOFF_SDC_PROCS) $(SYNTH_RTL) $(SYNTH_LIKE)
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(SYNTH_NETLIST),\
 	  SYNTH_RTL='$(SYNTH_RTL)' SYNTH_PARAMETERS='$(if $(SCAN_CHAINS),SCAN_CHAINS=$(SCAN_CHAINS))' SYNTH_SDC=constraints/func.sdc SYNTH_NETLIST=$(SYNTH_NETLIST) \
-	  SYNTH_REPORTS=$(SYNTH_DIR) $(SYNTHESIS) tools/synth.tcl)
+	  SYNTH_REPORTS=$(SYNTH_DIR) $(if $(SYNTH_LIKE),SYNTH_LIKE=$(SYNTH_LIKE) )$(SYNTHESIS) $(SYNTH_SCRIPT))
 
 # Layout stages, one laypnr session each
 LAYOUT_HOOKS := tools/hooks
