@@ -42,7 +42,7 @@ OWN_CHECKS := clock-report utilization slvt-share check-floorplan check-scan sca
 # Own checks on the ECO layout, which has no placement stage of its own: the
 # change's database stands for the placed one
 ECO_CHECK_ARGS = BUILD=$(BUILD)/eco RTL_DIR=$(BUILD)/eco/src/rtl PLACED_DB=$(BUILD)/eco/pnr/6_change.odb \
-  CHECK_DB=$(BUILD)/eco/pnr/6_change.odb
+  CHECK_DB=$(BUILD)/eco/pnr/6_change.odb SYNTH_SCRIPT=tools/eco_synth.tcl SYNTH_LIKE=$(BUILD)/eco/base/choices.txt
 
 # Arguments: label, handoff target, configuration, out folder, make arguments
 # for the own checks

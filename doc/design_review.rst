@@ -218,7 +218,8 @@ Review of the lane gate hold
 The lane gate hold of release 1.1 (GATE_HOLD), and the rule for when the core
 reset ends on the APB side, were reviewed before the RTL change by a reviewer
 who had no part in them and was given only the Finfoot-SSC interface, the
-Finfoot-SSC plan and the change. Six faults were reported. H1 held in part:
+Finfoot-SSC plan and the change. Six faults were reported (H1 to H6), and H0
+is the case of the 1.0 interface that the change's review raised. H1 held in part:
 the bridge as built meets the edge that the rule names, but the rule claimed a
 certain outcome for accesses that can go either way.
 
@@ -231,6 +232,20 @@ certain outcome for accesses that can go either way.
      - Severity
      - Fix, or reason for none
      - Covered by
+   * - H0
+     - Carried to the 1.0 interface from the review of this change. The
+       interface said that an APB access in the first cycle after any reset
+       ends completes normally. The bridge sees the core reset through a
+       two-stage synchronizer, so when ``core_rst_n`` rises just before an
+       ``apb_pclk`` edge and the first stage resolves late, an access set up
+       at that edge is still seen in reset and ends with ``apb_pslverr``. The
+       simulator has no metastability, so the testbench passed.
+     - medium
+     - The interface states, from the synchronizers as built, the
+       ``apb_pclk`` edge from which an access after a core reset completes
+       normally, and the bench places its first access after each core reset
+       at that edge. The bridge as built meets the rule, so no RTL change.
+     - ``+test=reset_each``, ``+test=reset_all`` and ``+test=crossing_resets``
    * - H1
      - The first text said that an access set up before the edge where the
        core reset ends for the APB side always ends with ``apb_pslverr``.
