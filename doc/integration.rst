@@ -106,6 +106,40 @@ copies the three files into ``handoff/`` for you to commit.
 The SRAM macros have a typical timing view only. Timing inside the block that
 rests on them is derated by 10% and counts as an estimate.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the lane gate hold register for link bring-up (GATE_HOLD at
+``0x0024``, Finfoot-SSC interface, sections Clock gates and Registers) as a
+functional ECO on the routed database of release 1.0. For integration the
+following changed:
+
+- Software sees GATE_HOLD, and ID ``[7:0]`` reads ``8'h02``. Software that
+  must run on both releases can tell them apart by that field, since
+  ``0x0024`` ends with ``apb_pslverr`` on release 1.0.
+- The timing models and the clock-tree report are those of the ECO database
+  (``handoff/1.1/``). The port timing moved by a few picoseconds, because
+  the new cells changed loads inside the block and the router took two
+  clock nets near them again. Take the 1.1 Liberty files with the 1.1 GDS.
+- The first APB access after a core reset is defined by the APB-side rule of
+  the Finfoot-SSC interface, section Registers. It holds on release 1.0 too.
+
+The outline, keep-out, pins, pin order, macros, supply grid, clock trunk and
+the five regional gates did not change. The whole sign-off of release 1.1
+holds them to release 1.0's database in its ``frozen`` check, and the 1.1 LEF
+equals the 1.0 LEF but for its first line. Every coordinate, pin and chain
+length below is true of both releases.
+
+The views of release 1.1 are built from the ECO database by::
+
+    make eco
+    make eco-handoff
+
+which write them to ``build/eco/handoff/``. ``make eco-handoff-release``
+copies the LEF, both Liberty files and the clock-tree report into
+``handoff/1.1/``, where the release 1.1 sign-off compares them with a fresh
+build.
+
 Outline and keep-out
 --------------------
 

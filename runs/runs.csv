@@ -21,3 +21,6 @@ route-7,routing,265 x 166,13.3,0.0,4.0,0,0,,,,,Hold margin and insertion
 eco-7,eco,265 x 166,13.2,0.0,9.0,0,0,,,,,Hold margin and insertion
 signoff-timing-7,signoff timing,265 x 166,12.9,0.0,8.9,0,0,26000,61.7,,6.7,Hold margin and insertion
 release-1.0,signoff,265 x 166,12.9,0.0,8.9,0,0,26000,61.7,63968,6.7,Release 1.0
+eco1-change,eco change,265 x 166,-320.6,-8364.9,22.2,0,0,,,,,Lane gate hold as a functional ECO
+eco1-repair,eco repair,265 x 166,12.6,0.0,10.3,0,0,,,,,Lane gate hold as a functional ECO
+eco1-signoff,signoff,265 x 166,10.1,0.0,9.9,0,0,26058,61.8,64101,,Lane gate hold as a functional ECO
