@@ -85,7 +85,9 @@ change stage reported::
 Timing and clocks against release 1.0
 -------------------------------------
 
-Slack is sign-off's, in picoseconds, with the 5% derates. Clock figures are
+Slack is sign-off's, in picoseconds, with the 5% derates, from the whole
+runs of both configurations within ``make signoff`` on commit ``d5b75f9``
+(run record "Release 1.1"). Clock figures are
 from the committed clock-tree reports (``handoff/finfoot_ssc_clock.rpt`` and
 ``handoff/1.1/finfoot_ssc_clock.rpt``), held at SS without derates, and
 from ``make eco-report`` for the new flops.
@@ -94,9 +96,12 @@ from ``make eco-report`` for the new flops.
 Figure                              Release 1.0      Release 1.1
 =================================== ================ ================
 Setup, func, SS                     +12.9            +10.1
-Hold, func, FF                      +8.9             +9.9
+Setup, func, FF                     +174.8           +173.0
 Hold, func, SS                      +22.0            +22.0
-Setup, scan, SS                     see note         +5,577.2
+Hold, func, FF                      +8.9             +9.9
+Setup, scan, SS                     +5,576.8         +5,577.0
+Setup, scan, FF                     +5,784.3         +5,784.1
+Hold, scan, SS                      +22.0            +22.0
 Hold, scan, FF                      +8.9             +9.9
 Trunk at the gates, SS              159.0 to 159.9   158.9 to 162.7
 Insertion, every clock pin, SS      344.5 to 361.0   346.1 to 365.2
@@ -130,10 +135,11 @@ enable flops' outputs, and the worst register to the enables (the core reset
 synchronizer) lost up to 41.6 ps through the new loads on its output. In
 scan mode every gate enable keeps over 9.3 ns of setup.
 
+``make eco-report`` was seen to fail on a database without the change: on
+release 1.0's it stopped with ``eco report: 0 new flops, 4 expected``.
+
 Not run or not judged
 ---------------------
 
-The scan-mode setup of release 1.0 was not kept per mode in its release
-record, so the table gives 1.1's alone. The repair rounds ended after two
-rounds with the margins met. Timing of the SRAM paths rests on their typical
+The repair rounds ended after two rounds with the margins met. Timing of the SRAM paths rests on their typical
 views and is an estimate, as in 1.0.

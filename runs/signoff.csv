@@ -14,3 +14,18 @@ finfoot_ssc,setup_slack_ns,0.012855
 finfoot_ssc,synth_cells,63968
 finfoot_ssc,timed_endpoints,68152
 finfoot_ssc,wire_length_um,606435
+finfoot_ssc_eco1,bench_payload_words_per_slot,227
+finfoot_ssc_eco1,bench_servo_latency_cycles,7
+finfoot_ssc_eco1,cell_area_um2,11712.8
+finfoot_ssc_eco1,core_area_um2,43002.3
+finfoot_ssc_eco1,die_area_um2,43990
+finfoot_ssc_eco1,excepted_endpoints,9716
+finfoot_ssc_eco1,exceptions,32
+finfoot_ssc_eco1,hold_slack_ns,0.009935
+finfoot_ssc_eco1,max_delays_ns,13.9111
+finfoot_ssc_eco1,period_ns,0.711111
+finfoot_ssc_eco1,power_mw,119.856
+finfoot_ssc_eco1,setup_slack_ns,0.010116
+finfoot_ssc_eco1,synth_cells,64101
+finfoot_ssc_eco1,timed_endpoints,68170
+finfoot_ssc_eco1,wire_length_um,630250
