@@ -18,7 +18,7 @@ CHECKS_NETLIST ?= $(CHECKS_DIR)/netlist.v
 # Keep the progress lines of a tool's output, and its errors
 PROGRESS = grep --line-buffered -E
 
-.PHONY: checks-netlist clock-report utilization slvt-share check-scan xcheck scan-shift equiv
+.PHONY: checks-netlist clock-report utilization slvt-share check-scan xcheck scan-shift equiv equiv-netlist
 
 # Stop with a FAIL line when a database is missing
 define need_file
@@ -140,6 +140,7 @@ scan-shift: models $(CELL_MODELS) checks-netlist
 # stages, the checker's hints; its netlist must equal the flow's, which also
 # shows that the RTL is the one that was built.
 EQUIV_JOB := tools/eqcheck/finfoot_ssc.yaml
+SYNTH_REFERENCE ?= $(BUILD)/synth/finfoot_ssc.v
 EQUIV_LIBRARIES := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(group)_$(vt)))
 
 equiv: checks-netlist
@@ -149,8 +150,8 @@ equiv: checks-netlist
 	SYNTH_RTL='$(SYNTH_RTL)' SYNTH_PARAMETERS='$(if $(SCAN_CHAINS),SCAN_CHAINS=$(SCAN_CHAINS))' SYNTH_SDC=constraints/func.sdc \
 	  SYNTH_NETLIST=$$run/synth/finfoot_ssc.v SYNTH_REPORTS=$$run/synth THREADS=$(CHECKS_THREADS) \
 	  $(if $(SYNTH_LIKE),SYNTH_LIKE=$(abspath $(SYNTH_LIKE))) $(SYNTHESIS) $(SYNTH_SCRIPT) > $$run/synth/log 2>&1 || { echo "equiv: synthesis failed, see $$run/synth/log"; echo "EQUIV FAIL"; exit 1; }; \
-	cmp -s $$run/synth/finfoot_ssc.v $(BUILD)/synth/finfoot_ssc.v || \
-	  { echo "equiv: synthesis of $(RTL_DIR) differs from $(BUILD)/synth/finfoot_ssc.v; give the flow's RTL_DIR and SCAN_CHAINS"; echo "EQUIV FAIL"; exit 1; }; \
+	cmp -s $$run/synth/finfoot_ssc.v $(SYNTH_REFERENCE) || \
+	  { echo "equiv: synthesis of $(RTL_DIR) differs from $(SYNTH_REFERENCE); give the flow's RTL_DIR and SCAN_CHAINS"; echo "EQUIV FAIL"; exit 1; }; \
 	mv $$run/synth/stages $$run/in/stages; \
 	for name in $(EQUIV_LIBRARIES); do \
 	  group=$${name%_*}; vt=$${name#*_}; \
@@ -167,3 +168,30 @@ equiv: checks-netlist
 	echo "equiv: proving $(CHECKS_NETLIST) against the RTL, at most 1800 s"; \
 	cd $$run; eqcheck --config job.yaml 2>&1 | tee proof.out | cut -c1-400; code=$${PIPESTATUS[0]}; \
 	if [ $$code -eq 0 ]; then echo "EQUIV PASS"; else echo "equiv: exit $$code, see $$run/proof.log"; echo "EQUIV FAIL"; exit 1; fi
+
+# Equivalence of the last netlist with another netlist of the same design,
+# EQUIV_GOLDEN, in every mode: both keep every port, scan included, so no
+# input is held. The golden netlist becomes the checker's reference as the
+# RTL does above.
+EQUIV_GOLDEN ?=
+EQUIV_NETLIST_JOB := tools/eqcheck/netlist.yaml
+
+equiv-netlist: checks-netlist
+	$(call need_file,$(EQUIV_GOLDEN),equiv netlist,EQUIV NETLIST,golden netlist (EQUIV_GOLDEN))
+	@mkdir -p $(CHECKS_DIR)/equiv_netlist
+	@set -e; run=$$(readlink -f $(CHECKS_DIR)/equiv_netlist); rm -rf $$run/in $$run/proof.*; mkdir -p $$run/in/lib; \
+	for name in $(EQUIV_LIBRARIES); do \
+	  group=$${name%_*}; vt=$${name#*_}; \
+	  source=$$(ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${group}_$${vt}_SS_nldm_*.lib* | sort | head -1); \
+	  zcat -f $$source > $$run/in/lib/$$name.lib; \
+	done; \
+	cp $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $$run/in/lib/; \
+	echo "equiv netlist: reference from $(EQUIV_GOLDEN)"; \
+	$(SYNTHESIS) ref --top $(TOP) $$(for file in $$run/in/lib/*.lib; do echo --lib $$file; done) \
+	  -o $$run/in/ref.v --findings $$run/in/findings.txt $(EQUIV_GOLDEN) > $$run/ref.log 2>&1 \
+	  || { echo "equiv netlist: reference failed, see $$run/ref.log"; echo "EQUIV NETLIST FAIL"; exit 1; }; \
+	cp $(CHECKS_NETLIST) $$run/in/net.v; \
+	cp $(EQUIV_NETLIST_JOB) $$run/job.yaml; \
+	echo "equiv netlist: proving $(CHECKS_NETLIST) against $(EQUIV_GOLDEN), at most 1800 s"; \
+	cd $$run; eqcheck --config job.yaml 2>&1 | tee proof.out | cut -c1-400; code=$${PIPESTATUS[0]}; \
+	if [ $$code -eq 0 ]; then echo "EQUIV NETLIST PASS"; else echo "equiv netlist: exit $$code, see $$run/proof.log"; echo "EQUIV NETLIST FAIL"; exit 1; fi
