@@ -75,3 +75,35 @@ eco2-power-report:
 	@POWER_CORNER=$(POWER_CORNER) POWER_DB=$(POWER_PNR)/7_finish.odb POWER_SPEF=$(POWER_PNR)/7_finish.spef \
 	  POWER_OUTPUT=$(POWER_OUTPUT) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT) -threads $(THREADS) -no_splash -exit \
 	  eco/power_report.tcl 2>&1 | grep -E '^(power report|Error)'; test $${PIPESTATUS[0]} -eq 0
+
+# Tables of the plan's power section and of the run record of release 1.2,
+# from release 1.1's and 1.2's routed databases and whole sign-off runs
+POWER_SIGNOFF_1_1 ?= $(BUILD)/signoff/full_eco1
+POWER_SIGNOFF_1_2 ?= $(BUILD)/signoff/full_eco2
+POWER_TABLES := $(ECO2_BUILD)/tables
+POWER_TABLE = $(PYTHON) eco/power_table.py
+CORE_CLOCK_HZ := 1.40625e9
+
+.PHONY: eco2-tables-plan eco2-tables-record
+
+eco2-tables-plan:
+	@mkdir -p $(POWER_TABLES)
+	$(MAKE) --no-print-directory eco2-power-report POWER_CORNER=SS POWER_PNR=$(ECO_BUILD)/pnr POWER_OUTPUT=$(POWER_TABLES)/1.1_SS
+	$(ECO2_MAKE) eco2-plan
+	$(POWER_TABLE) breakdown $(POWER_TABLES)/1.1_SS.cells.tsv $(POWER_SIGNOFF_1_1)/power/instances.tsv \
+	  $(POWER_TABLES)/1.1_SS.instances.json > $(POWER_TABLES)/breakdown_1.1.rst
+	$(POWER_TABLE) estimate $(ECO2_BUILD)/pnr/reports/6_power_slack.tsv $(POWER_TABLES)/1.1_SS.cells.tsv \
+	  $(POWER_SIGNOFF_1_1)/power/instances.tsv $(POWER_TABLES)/1.1_SS.instances.json $(PLATFORM_DIR)/lib/NLDM \
+	  $$(sed -n 's/^set recovery_setup_margin //p' eco/power_settings.tcl) > $(POWER_TABLES)/estimate.rst
+	$(POWER_TABLE) sram $(POWER_SIGNOFF_1_1)/power/instances.tsv $(POWER_SIGNOFF_1_1)/activity/activity.tcl \
+	  $(CORE_CLOCK_HZ) > $(POWER_TABLES)/sram.rst
+	@echo "power tables: $(POWER_TABLES)"
+
+eco2-tables-record:
+	@mkdir -p $(POWER_TABLES)
+	$(MAKE) --no-print-directory eco2-power-report POWER_CORNER=SS POWER_PNR=$(ECO_BUILD)/pnr POWER_OUTPUT=$(POWER_TABLES)/1.1_SS
+	$(MAKE) --no-print-directory eco2-power-report POWER_CORNER=SS POWER_PNR=$(ECO2_BUILD)/pnr POWER_OUTPUT=$(POWER_TABLES)/1.2_SS
+	$(POWER_TABLE) compare $(POWER_TABLES)/1.1_SS.cells.tsv $(POWER_SIGNOFF_1_1)/power/instances.tsv $(POWER_TABLES)/1.1_SS.instances.json \
+	  $(POWER_TABLES)/1.2_SS.cells.tsv $(POWER_SIGNOFF_1_2)/power/instances.tsv $(POWER_TABLES)/1.2_SS.instances.json \
+	  > $(POWER_TABLES)/compare.rst
+	@echo "power tables: $(POWER_TABLES)"
