@@ -604,3 +604,212 @@ Reset           Minimum length        Derivation
 ``apb_presetn`` 4 ``apb_pclk`` cycles The same sequence for the bridge's request and
                 (40 ns)               the register file's acknowledge.
 =============== ===================== =================================================
+
+Power recovery of release 1.2
+-----------------------------
+
+Release 1.2 recovers leakage and power on release 1.1's routed database, with
+the function, the clock tree and the timing margins unchanged. This section
+was written from release 1.1's database and sign-off before the recovery ran,
+and sets the 1.2 configuration's goals. ``make eco2-tables-plan`` writes its
+tables again: the sign-off figures come from the power check's per-instance
+table and the workload's activity of a whole 1.1 run (here the release run of
+commit ``d5b75f9``, run record "Release 1.1"), the SS leakage from
+``eco/power_report.tcl`` on 1.1's final database and extraction, with the SS
+views alone, and the slack of each candidate from ``eco/power.tcl`` run with
+``ECO2_PLAN_ONLY``, which changes nothing.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power at TT over the workload, release run of 1.1:
+
+=============== ======== ======================================================
+Figure          mW       Note
+=============== ======== ======================================================
+total           119.86
+internal         49.04
+switching         7.61
+leakage           3.21   of which the SRAMs' typical views give 3.09
+clock             6.03
+sequential       14.01
+combinational     4.64
+macro            95.17   35.17 from the SRAM views and 60.0 from the
+                         specification's fixed figures (16 x 3.0 and 8 x 1.5)
+=============== ======== ======================================================
+
+At SS (0.63 V, 100 C), the flow's report on the same database gives 3.749 mW
+of leakage: 0.655 mW in kit cells, 5.7 times their 0.115 mW at TT, and
+3.094 mW in the SRAMs, whose only view is typical, so that figure is the TT
+one. The kit cells are where the leakage budget can be worked on.
+
+By threshold, kit cells only (mW; TT from sign-off, SS from the flow):
+
+=====  ======  ========  ========  =========  ==========  ==========
+Vt     cells   total TT  internal  switching  leakage TT  leakage SS
+=====  ======  ========  ========  =========  ==========  ==========
+SLVT    5,448     6.746     2.949      3.699       0.098       0.488
+LVT     6,114     1.496     0.987      0.502       0.008       0.060
+RVT    64,052    16.441    13.173      3.259       0.009       0.107
+all    75,614    24.683    17.108      7.460       0.115       0.655
+=====  ======  ========  ========  =========  ==========  ==========
+
+SLVT is 7.2% of the cells and 85% of the kit cells' leakage at TT (75% at
+SS): one SLVT cell leaks about 100 times an RVT cell at TT.
+
+By region, kit cells only, from each cell's centre against the clock regions'
+columns:
+
+============================ ====== ======== ========= ========== ==========
+Column                       cells  total TT switching leakage TT leakage SS
+============================ ====== ======== ========= ========== ==========
+control (control and beacon)  6,393    1.485     0.307      0.024      0.121
+tables and servo             13,454    4.403     0.965      0.034      0.207
+lane 0                       16,058    5.275     1.714      0.021      0.119
+lane 1                       14,944    4.946     1.573      0.013      0.080
+lane 2                       14,311    4.737     1.532      0.014      0.079
+lane 3                       10,454    3.837     1.369      0.008      0.049
+============================ ====== ======== ========= ========== ==========
+
+Each lane's four SRAMs draw 5.77 to 5.78 mW of the views' power and the
+tables' eight 12.07 mW, beside the fixed figures.
+
+By class (the clock network split into the trunk, the five regional gates and
+the local trees with the ungated stage):
+
+============== ====== ======== ========= ========== ==========
+Class          cells  total TT switching leakage TT leakage SS
+============== ====== ======== ========= ========== ==========
+trunk               5    0.120     0.071      0.000      0.000
+regional gates      5    0.007     0.001      0.000      0.000
+local trees       560    5.901     3.538      0.026      0.123
+registers      15,945   14.012     0.993      0.018      0.143
+other logic    59,099    4.644     2.858      0.071      0.389
+SRAMs              24   35.173     0.152      3.094      3.094
+============== ====== ======== ========= ========== ==========
+
+The clock network (trunk, gates and local trees) draws 6.03 mW, 10% of the
+59.86 mW that the views give, almost all of it in the local trees, which are
+SLVT by design (section "Clock trunk"); the recovery does not touch it.
+
+Measures and estimates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Threshold recovery. Each logic cell and register goes up one threshold at a
+time (SLVT to LVT to RVT) while every path through it keeps the recovery
+margin below. The masters keep their footprint and pins, so no cell moves and
+no wire is routed again. Not touched: the 570 cells of the clock network, the
+99 cells on the gate-enable paths from each lane's and the tables' enable
+registers to their regional gates together with every other load of those
+paths' nets, and the 24 synchronizer registers. A cell with a pin under the
+margin is near-critical: every cell on one of its nets, every load of a net
+into the drivers of those nets, and every register on the clock leaf net of a
+near-critical or gate-enable register keep their threshold too, so that no
+load, input slew or clock arrival of a near-critical path changes. That keeps
+2,231 cells. The slack table before any change:
+
+================= ====== ===== ===== ============= ============= ==============
+Setup slack (ps)  cells  SLVT  LVT   leakage saved leakage saved internal saved
+                                     TT (mW)       SS (mW)       TT (mW)
+================= ====== ===== ===== ============= ============= ==============
+255 and more         122    69    53        0.0005        0.0028         0.0004
+75 to 255          8,259 3,240 5,019        0.0271        0.1727         0.0626
+30 to 75           1,770 1,133   637        0.0103        0.0633         0.0100
+15 to 30             146   111    35        0.0011        0.0069         0.0007
+kept (neighbours)    662   301   361             -             -              -
+================= ====== ===== ===== ============= ============= ==============
+
+The savings are each cell's Liberty leakage at its threshold less that at
+RVT, averaged over its states, and 10% (SLVT) or 5% (LVT) of its internal
+power, the kit's step in internal energy (NAND2x1 at TT). Cells with 30 ps or
+more above the margin should all reach a higher threshold, since a path of
+that slack can take about ten swaps of 3 to 5 ps; they are expected to save
+0.038 mW of leakage and 0.073 mW of internal power at TT, and 0.24 mW of
+leakage at SS, a third of the kit cells' 0.655 mW there.
+
+Downsizing. Of the cells that have a smaller size of the same function and
+pins (4,723, leaving out the sizes that the flow bars), ``eco/downsize.py``
+finds 516 whose routed landings on M1, each via from M2 and each M1 wire or
+patch inside the cell, lie inside the smaller cell's pin of the same name and
+keep the M1 spacing to its other pins and obstructions, with the same origin
+and orientation: 482 of them are INVx2 that can become INVx1, whose pins are
+the same. These are downsized where the margin allows, so no wire is routed
+again and the clock nets' wires stay as they are. The 516 cells draw
+0.074 mW of internal and 0.243 mW of switching power at TT; an INVx1 has half
+the internal energy and half the input capacitance of an INVx2, so the
+expected saving is about 0.05 mW. Repair's buffers cannot shrink this way:
+a smaller buffer's output pin is shorter, and their routed landings fall
+outside it; resizing them would need routing that holds every clock net's
+wires, which this release does not do.
+
+Recovery margin
+~~~~~~~~~~~~~~~
+
+A changed cell keeps 15 ps of setup slack at SS and 12 ps of hold slack at SS
+and FF (or its hold before the change, if that was lower) on every path
+through it, in both modes, on 1.1's final extraction. Release 1.1's worst
+setup is +10.1 ps in sign-off and +12.4 ps in the flow, which reads 2.3 ps
+higher; 15 ps keeps every recovered path above 1.1's worst in sign-off too.
+Its worst hold is +9.9 ps at FF in sign-off and +10.3 ps in the flow; 12 ps
+keeps 1.7 ps above the flow's worst. Since no changed cell lies on a path
+under those values, and the near-critical paths keep their loads, slews and
+clock arrivals, the worst slacks and every gate-enable slack stay as in 1.1.
+
+The 5% on-chip variation is inside that timing: the SDC's derates apply to the
+changed cells' slower delays as to every other cell, so the margin only has
+to cover what the derates leave out. The SRAMs have a typical view only, which
+the SDC derates by 1.10 late and 0.90 early. The recovery times them instead
+as the kit's slowest cell scales from TT to SS (AO21x1 RVT, x1.47) and its
+fastest from TT to FF (x0.72), each with the 5% variation: 1.55 late and 0.68
+early on their delays and their setup and hold constraints. A path from or to
+an SRAM is thus recovered only while it would keep the margin with an SS view
+of the SRAM; about 100 ps of an SRAM's 218 ps clock to output is set aside on
+each such path.
+
+After the changes, ``eco/power_check.tcl`` reads the final database and its
+extraction, which the finish stage writes after fill as for release 1.1, and
+fails unless every worst slack of each mode at SS and FF and every gate-enable
+setup and hold slack is at or above release 1.1's. The flow's repair rounds
+run between the recovery and fill, as in the other releases, and change
+nothing while the flow's own margins stand.
+
+Goals of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Set from the estimates above, before the recovery ran:
+
+- ``power_mw`` at most 119.77 and ``leakage_power_mw`` at most 3.189 (sign-off
+  at TT): each asks for half of the expected saving (0.16 mW of power, of
+  which 0.038 mW leakage).
+- ``cells_resized`` at most 10,813: the 10,297 candidates above the margin and
+  the 516 that may shrink.
+- ``cells_added``, ``cells_removed``, ``cells_moved`` and ``nets_rerouted``:
+  0.
+
+SRAM clocks on idle banks and lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs' views charge their clock pin's energy on every edge, whether the
+enable is high or not. From sign-off's per-instance power and the workload's
+activity at each SRAM's clock and enable pins (``eco/power_table.py sram``),
+taking the enable's duty over the share of cycles in which the SRAM's clock
+runs:
+
+================== ============= ============= ================== =========================
+SRAMs              clocked share enable duty   edges with enable  internal power while idle
+================== ============= ============= ================== =========================
+lane buffers (16)  34.5%         26.2%         76%                0.314 mW each, 5.0 mW
+tables (8)         36.5%         1.5 to 2.5%   4 to 7%            1.29 to 1.32 mW each, 10.5 mW
+================== ============= ============= ================== =========================
+
+The regional gates already stop the lanes' SRAM clocks while a lane is idle.
+Of the views' 31.9 mW of SRAM internal power, 15.5 mW is drawn on edges with
+the enable low: 10.5 mW in the tables, whose banks are read once a beacon or
+burst and are otherwise idle, and 5.0 mW in the lane buffers between bursts.
+Gating each SRAM's clock with its enable, or each table bank's and each lane
+buffer's, in the RTL would save up to those 15.5 mW at TT (13% of the block),
+less a clock gate's own power (the five regional gates draw 0.007 mW
+together), and would add a gate's delay to the macros' clock, which the tree
+then balances. The specification's fixed 60 mW of SRAM power does not follow
+the activity in sign-off; if the arrays' real power follows their accesses,
+the saving grows. That is an RTL change for a later release, not part of 1.2.
