@@ -39,6 +39,13 @@ dict for {key value} $before {
 }
 report_checks -path_delay max -scenes func_ss -format full_clock_expanded -digits 1 > $report_dir/6_power_check_worst.txt
 report_checks -path_delay min -scenes func_ff -format full_clock_expanded -digits 1 > $report_dir/6_power_check_hold.txt
+set electrical [electrical_cells]
+if {[dict size $electrical]} {
+  puts "power check: cells on a pin over a slew or capacitance limit: [lrange [dict keys $electrical] 0 9]"
+  lappend lost "slew or capacitance limits"
+} else {
+  puts "power check: no pin over its slew or capacitance limit"
+}
 if {[llength $lost]} {
   error "power check: margins below release 1.1's on the final extraction: $lost"
 }

@@ -184,3 +184,32 @@ proc margins {} {
   return $result
 }
 
+
+# Cells that drive or load a pin over its slew or capacitance limit in any
+# scene, as names without escapes; the recovery session tightens the slew
+# limit by the electrical margin
+proc electrical_cells {} {
+  set block [ord::get_db_block]
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+  set cells [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst pin]} {
+      continue
+    }
+    dict set cells $inst 1
+    # The driver of a load pin over its limit
+    set db_inst [$block findInst [string map {[ \\[ ] \\]} $inst]]
+    if {$db_inst eq "NULL"} {
+      error "power: no cell $inst in the database"
+    }
+    set iterm [$db_inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set cells [string map {\\ {}} [[$other getInst] getName]] 1
+        }
+      }
+    }
+  }
+  return $cells
+}

@@ -21,6 +21,11 @@ set recovery_hold_margin 12.0
 set recovery_sram_late 1.55
 set recovery_sram_early 0.68
 
+# Electrical margin: a changed cell may not bring a pin over 90% of the
+# kit's 320 ps slew limit in the recovery session, nor over a capacitance
+# limit. Sign-off read up to 2.5% more slew than the flow on the first trial.
+set recovery_max_slew 288
+
 # Headroom schedule: round N swaps the cells whose worst setup slack keeps
 # the margin plus this headroom. Cells whose swap breaks a margin go back
 # and stay; large headroom first lets deep paths take only what they can
