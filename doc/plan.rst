@@ -766,10 +766,18 @@ an SRAM is thus recovered only while it would keep the margin with an SS view
 of the SRAM; about 100 ps of an SRAM's 218 ps clock to output is set aside on
 each such path.
 
+No change may put a pin of its cell, or of the net that the cell drives,
+over 90% of the kit's 320 ps slew limit (288 ps) or over a capacitance limit
+in the recovery session; cells on a pin over those limits before the
+recovery keep their threshold and size. The 10% covers the difference
+between the flow's slew and sign-off's, which read up to 2.5% more on the
+first trial of the recovery (run record "Power recovery of release 1.2").
+
 After the changes, ``eco/power_check.tcl`` reads the final database and its
 extraction, which the finish stage writes after fill as for release 1.1, and
 fails unless every worst slack of each mode at SS and FF and every gate-enable
-setup and hold slack is at or above release 1.1's. The flow's repair rounds
+setup and hold slack is at or above release 1.1's, and no pin is over a slew
+or capacitance limit. The flow's repair rounds
 run between the recovery and fill, as in the other releases, and change
 nothing while the flow's own margins stand.
 
