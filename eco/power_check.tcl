@@ -10,8 +10,8 @@ set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
 read_db $pnr_dir/7_finish.odb
 source flow/scenes.tcl
-read_constraints_after_tree
 read_spef $pnr_dir/7_finish.spef
+read_constraints_after_tree
 
 set channel [open $pnr_dir/6_power.margins]
 set before [dict create]

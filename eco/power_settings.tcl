@@ -3,10 +3,11 @@
 
 # Recovery margin: a cell goes up one threshold only while every path through
 # it keeps this setup slack at SS in the recovery session. Release 1.1's
-# worst setup at SS is +10.1 ps in sign-off and +12.4 ps in this flow, which
-# reads 2.3 ps higher; 15 ps keeps every recovered path above release 1.1's
-# worst in sign-off too.
-set recovery_setup_margin 15.0
+# worst setup at SS is +10.1 ps in sign-off. On release 1.1's database the
+# flow read up to 8.8 ps more slack than sign-off on a path from a port (5.5
+# on a path from a register), and a path slowed by a swap read 9.6 ps more
+# on the first trial; 25 ps keeps such a path above 15 ps in sign-off.
+set recovery_setup_margin 25.0
 
 # Hold: a swap may not bring the hold slack through a cell below this value,
 # or below its value before the swap if that was lower. Release 1.1's worst
