@@ -611,7 +611,8 @@ Power recovery of release 1.2
 Release 1.2 recovers leakage and power on release 1.1's routed database, with
 the function, the clock tree and the timing margins unchanged. This section
 was written from release 1.1's database and sign-off before the recovery ran,
-and sets the 1.2 configuration's goals. ``make eco2-tables-plan`` writes its
+and set the 1.2 configuration's goals; its margin and the rule on registers
+were revised after two trials, as the subsection Goals of release 1.2 says. ``make eco2-tables-plan`` writes its
 tables again: the sign-off figures come from the power check's per-instance
 table and the workload's activity of a whole 1.1 run (here the release run of
 commit ``d5b75f9``, run record "Release 1.1"), the SS leakage from
@@ -695,37 +696,41 @@ SLVT by design (section "Clock trunk"); the recovery does not touch it.
 Measures and estimates
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Threshold recovery. Each logic cell and register goes up one threshold at a
-time (SLVT to LVT to RVT) while every path through it keeps the recovery
-margin below. The masters keep their footprint and pins, so no cell moves and
-no wire is routed again. Not touched: the 570 cells of the clock network, the
-99 cells on the gate-enable paths from each lane's and the tables' enable
-registers to their regional gates together with every other load of those
-paths' nets, and the 24 synchronizer registers. A cell with a pin under the
-margin is near-critical: every cell on one of its nets, every load of a net
-into the drivers of those nets, and every register on the clock leaf net of a
-near-critical or gate-enable register keep their threshold too, so that no
-load, input slew or clock arrival of a near-critical path changes. That keeps
-2,231 cells. The slack table before any change:
+Threshold recovery. Each logic cell goes up one threshold at a time (SLVT to
+LVT to RVT) while every path through it keeps the recovery margin below. The
+masters keep their footprint and pins, so no cell moves and no wire is
+routed again. Not touched: the 570 cells of the clock network, the 99 cells
+on the gate-enable paths from each lane's and the tables' enable registers to
+their regional gates together with every other load of those paths' nets,
+and every register. A register's clock pin loads its clock leaf, and its
+threshold changes that load by about 3% (SDFHx1: 0.462 fF at LVT, 0.448 fF at
+RVT), which moves the clock arrivals; sign-off counts the port budgets from
+the register nearest the mean arrival, so a swapped register moves every port
+path (by 0.04 ps on a trial). The synchronizers are registers and stay too.
+A cell with a pin under the margin is near-critical: every cell on one of its
+nets and every load of a net into the drivers of those nets keep their
+threshold too, so that no load or input slew of a near-critical path
+changes. That keeps 5,730 cells. The slack table before any change, for a
+margin of 25 ps:
 
 ================= ====== ===== ===== ============= ============= ==============
 Setup slack (ps)  cells  SLVT  LVT   leakage saved leakage saved internal saved
                                      TT (mW)       SS (mW)       TT (mW)
 ================= ====== ===== ===== ============= ============= ==============
-255 and more         122    69    53        0.0005        0.0028         0.0004
-75 to 255          8,259 3,240 5,019        0.0271        0.1727         0.0626
-30 to 75           1,770 1,133   637        0.0103        0.0633         0.0100
-15 to 30             146   111    35        0.0011        0.0069         0.0007
-kept (neighbours)    662   301   361             -             -              -
+265 and more          91    48    43        0.0003        0.0017         0.0001
+85 to 265          6,070 2,387 3,683        0.0180        0.1145         0.0074
+40 to 85           2,392 1,271 1,121        0.0108        0.0668         0.0019
+25 to 40             143   111    32        0.0011        0.0067         0.0001
+kept (neighbours)  1,142   695   447             -             -              -
 ================= ====== ===== ===== ============= ============= ==============
 
 The savings are each cell's Liberty leakage at its threshold less that at
 RVT, averaged over its states, and 10% (SLVT) or 5% (LVT) of its internal
-power, the kit's step in internal energy (NAND2x1 at TT). Cells with 30 ps or
+power, the kit's step in internal energy (NAND2x1 at TT). Cells with 15 ps or
 more above the margin should all reach a higher threshold, since a path of
-that slack can take about ten swaps of 3 to 5 ps; they are expected to save
-0.038 mW of leakage and 0.073 mW of internal power at TT, and 0.24 mW of
-leakage at SS, a third of the kit cells' 0.655 mW there.
+that slack can take several swaps of 3 to 5 ps; they are expected to save
+0.029 mW of leakage and 0.009 mW of internal power at TT, and 0.18 mW of
+leakage at SS, more than a quarter of the kit cells' 0.655 mW there.
 
 Downsizing. Of the cells that have a smaller size of the same function and
 pins (4,723, leaving out the sizes that the flow bars), ``eco/downsize.py``
@@ -745,15 +750,20 @@ wires, which this release does not do.
 Recovery margin
 ~~~~~~~~~~~~~~~
 
-A changed cell keeps 15 ps of setup slack at SS and 12 ps of hold slack at SS
+A changed cell keeps 25 ps of setup slack at SS and 12 ps of hold slack at SS
 and FF (or its hold before the change, if that was lower) on every path
-through it, in both modes, on 1.1's final extraction. Release 1.1's worst
-setup is +10.1 ps in sign-off and +12.4 ps in the flow, which reads 2.3 ps
-higher; 15 ps keeps every recovered path above 1.1's worst in sign-off too.
-Its worst hold is +9.9 ps at FF in sign-off and +10.3 ps in the flow; 12 ps
-keeps 1.7 ps above the flow's worst. Since no changed cell lies on a path
-under those values, and the near-critical paths keep their loads, slews and
-clock arrivals, the worst slacks and every gate-enable slack stay as in 1.1.
+through it, in both modes, on 1.1's final extraction, with the constraints
+read after the extraction as sign-off reads them. Release 1.1's worst setup
+is +10.1 ps in sign-off and +9.4 ps in the flow. Endpoint by endpoint, the
+flow read up to 8.8 ps more slack than sign-off on release 1.1's paths from
+ports, whose budgets count from the mean clock arrival (its median reads
+6.5 ps less), and up to 5.5 ps more on paths from registers; a path slowed
+by a swap read 9.6 ps more on a trial. With 25 ps, every recovered path keeps
+more than 15 ps in sign-off, above 1.1's worst. Its worst hold is +9.9 ps at
+FF in sign-off and +10.3 ps in the flow; 12 ps keeps 1.7 ps above the flow's
+worst. Since no changed cell lies on a path under those values, and the
+near-critical paths keep their loads, slews and clock arrivals, the worst
+slacks and every gate-enable slack stay as in 1.1.
 
 The 5% on-chip variation is inside that timing: the SDC's derates apply to the
 changed cells' slower delays as to every other cell, so the margin only has
@@ -784,15 +794,23 @@ nothing while the flow's own margins stand.
 Goals of release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 
-Set from the estimates above, before the recovery ran:
+The goals were set from the first estimate, for a 15 ps margin with the
+registers among the candidates (10,297 candidates above the margin, 0.038 mW
+of leakage and 0.073 mW of internal power expected at TT), before the
+recovery ran, and are kept as set:
 
 - ``power_mw`` at most 119.77 and ``leakage_power_mw`` at most 3.189 (sign-off
-  at TT): each asks for half of the expected saving (0.16 mW of power, of
+  at TT): each asks for half of that estimate's saving (0.16 mW of power, of
   which 0.038 mW leakage).
-- ``cells_resized`` at most 10,813: the 10,297 candidates above the margin and
-  the 516 that may shrink.
+- ``cells_resized`` at most 10,813: the 10,297 candidates and the 516 cells
+  that may shrink.
 - ``cells_added``, ``cells_removed``, ``cells_moved`` and ``nets_rerouted``:
   0.
+
+The margin and the register rule above came from two trials that sign-off
+read (run record "Power recovery of release 1.2"). With them the estimate is
+0.029 mW of leakage and about 0.06 mW of power at TT, so the power goal asks
+for more than the revised estimate's half.
 
 SRAM clocks on idle banks and lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
