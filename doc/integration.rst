@@ -140,6 +140,44 @@ copies the LEF, both Liberty files and the clock-tree report into
 ``handoff/1.1/``, where the release 1.1 sign-off compares them with a fresh
 build.
 
+Release 1.2
+-----------
+
+Release 1.2 recovers leakage and power on release 1.1's routed database: 6,330
+logic cells go to a higher threshold or, 351 of them, to a smaller size of the
+same function, in place (run record "Power recovery of release 1.2"). For
+integration the following changed:
+
+- The timing models (``handoff/1.2/finfoot_ssc_ss.lib`` and ``_ff.lib``):
+  the arcs through the swapped cells inside the block are slower, within the
+  margins that the block keeps; the worst setup and hold slack inside the
+  block, every gate-enable slack and the clock arrivals are as in release
+  1.1. Take the 1.2 Liberty files with the 1.2 GDS.
+- Leakage and power at TT fall (section Power figures of the run record);
+  the leakage of the kit cells at SS falls by more than a quarter. The
+  SRAMs' share, typical views only, does not change.
+- The GDS's threshold implants change under the swapped cells; the netlist
+  names other masters for them.
+
+The function, the registers and the ID (``8'h02``, as release 1.1), the
+outline, keep-out, pins, pin order, macros, supply grid, clock trunk, the
+five regional gates and every wire did not change: the whole sign-off of
+release 1.2 holds ports, pins, pin order, outline, clock tree, placement and
+logic to release 1.1's database in its ``frozen`` check, with no cell added,
+removed or moved and no net routed again, and the 1.2 LEF and clock-tree
+report equal release 1.1's but for their first line. The netlist is proved
+equal to release 1.1's in every mode, scan included, and to the patched RTL.
+
+The views of release 1.2 are built from its database by::
+
+    make eco2
+    make eco2-handoff
+
+which write them to ``build/eco2/handoff/``. ``make eco2-handoff-release``
+copies the LEF, both Liberty files and the clock-tree report into
+``handoff/1.2/``, where the release 1.2 sign-off compares them with a fresh
+build.
+
 Outline and keep-out
 --------------------
 

@@ -154,3 +154,30 @@ to 100 ps in a scratch copy it failed as it should::
     min slack 2.621 ps in func_ff; ...
 
 With the real bound it passed on the same database.
+
+Checks of release 1.2
+---------------------
+
+Release 1.2 adds two checks of its own, each run once on a bad input, in a
+scratch folder that is not committed:
+
+- ``make equiv-netlist`` proves the last netlist against another netlist of
+  the design, in every mode. Run on release 1.1's database against its own
+  final netlist it passed; against a copy of that netlist with the inverter
+  ``_066519_`` turned into a BUFx2 it failed::
+
+      [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+      EQUIV NETLIST FAIL
+
+- ``eco/power_check.tcl`` holds the final database of the power recovery to
+  release 1.1's margins and to the slew and capacitance limits. With the
+  noted setup margin at SS raised to 20.0 ps in a copy of
+  ``6_power.margins`` it failed::
+
+      power check: setup_func_ss                                20.00 ->      9.41 ps
+      Error: power_check.tcl, 51 power check: margins below release 1.1's on the final extraction: setup_func_ss
+
+  The recovery stage's own comparison failed on a real fault in its first
+  trial, when slacks were read in the wrong unit and the worst setup fell to
+  -0.2 ps: ``power: margins below release 1.1's: setup_func_ss
+  setup_func_ff``.
