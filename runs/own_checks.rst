@@ -164,10 +164,9 @@ scratch folder that is not committed:
 - ``make equiv-netlist`` proves the last netlist against another netlist of
   the design, in every mode. Run on release 1.1's database against its own
   final netlist it passed; against a copy of that netlist with the inverter
-  ``_066519_`` turned into a BUFx2 it failed::
-
-      [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
-      EQUIV NETLIST FAIL
+  ``_066519_`` turned into a BUFx2 the proof ended not equivalent (exit 1)
+  and the target printed ``EQUIV NETLIST FAIL`` (excerpt in
+  ``tools/logs/equiv_netlist_bad.txt``).
 
 - ``eco/power_check.tcl`` holds the final database of the power recovery to
   release 1.1's margins and to the slew and capacitance limits. With the
