@@ -174,7 +174,9 @@ scratch folder that is not committed:
   ``6_power.margins`` it failed::
 
       power check: setup_func_ss                                20.00 ->      9.41 ps
-      Error: power_check.tcl, 51 power check: margins below release 1.1's on the final extraction: setup_func_ss
+      power check: margins below release 1.1's on the final extraction: setup_func_ss
+
+  and the session exited 1.
 
   The recovery stage's own comparison failed on a real fault in its first
   trial, when slacks were read in the wrong unit and the worst setup fell to
