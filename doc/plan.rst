@@ -612,7 +612,8 @@ Release 1.2 recovers leakage and power on release 1.1's routed database, with
 the function, the clock tree and the timing margins unchanged. This section
 was written from release 1.1's database and sign-off before the recovery ran,
 and set the 1.2 configuration's goals; its margin and the rule on registers
-were revised after two trials, as the subsection Goals of release 1.2 says. ``make eco2-tables-plan`` writes its
+were revised after two trials, and its rule on near-critical paths after a
+third, as the subsection Goals of release 1.2 says. ``make eco2-tables-plan`` writes its
 tables again: the sign-off figures come from the power check's per-instance
 table and the workload's activity of a whole 1.1 run (here the release run of
 commit ``d5b75f9``, run record "Release 1.1"), the SS leakage from
@@ -707,11 +708,14 @@ threshold changes that load by about 3% (SDFHx1: 0.462 fF at LVT, 0.448 fF at
 RVT), which moves the clock arrivals; sign-off counts the port budgets from
 the register nearest the mean arrival, so a swapped register moves every port
 path (by 0.04 ps on a trial). The synchronizers are registers and stay too.
-A cell with a pin under the margin is near-critical: every cell on one of its
-nets and every load of a net into the drivers of those nets keep their
-threshold too, so that no load or input slew of a near-critical path
-changes. That keeps 5,730 cells. The slack table before any change, for a
-margin of 25 ps:
+A cell with a pin under the margin is near-critical; the cells on its nets
+and the loads of the nets into their drivers form its neighbourhood, 5,730
+cells in all. As first planned, the neighbourhoods kept their thresholds, so
+that no load or input slew of a near-critical path changed. The recovery now
+checks each change instead on the pins whose paths it can alter (subsection
+Recovery margin), and a neighbour changes where those keep their slack. The
+slack table before any change, for a margin of 25 ps, with the
+neighbourhoods apart:
 
 ================= ====== ===== ===== ============= ============= ==============
 Setup slack (ps)  cells  SLVT  LVT   leakage saved leakage saved internal saved
@@ -721,7 +725,7 @@ Setup slack (ps)  cells  SLVT  LVT   leakage saved leakage saved internal saved
 85 to 265          6,070 2,387 3,683        0.0180        0.1145         0.0074
 40 to 85           2,392 1,271 1,121        0.0108        0.0668         0.0019
 25 to 40             143   111    32        0.0011        0.0067         0.0001
-kept (neighbours)  1,142   695   447             -             -              -
+neighbourhoods    1,142   695   447             -             -              -
 ================= ====== ===== ===== ============= ============= ==============
 
 The savings are each cell's Liberty leakage at its threshold less that at
@@ -761,9 +765,24 @@ ports, whose budgets count from the mean clock arrival (its median reads
 by a swap read 9.6 ps more on a trial. With 25 ps, every recovered path keeps
 more than 15 ps in sign-off, above 1.1's worst. Its worst hold is +9.9 ps at
 FF in sign-off and +10.3 ps in the flow; 12 ps keeps 1.7 ps above the flow's
-worst. Since no changed cell lies on a path under those values, and the
-near-critical paths keep their loads, slews and clock arrivals, the worst
-slacks and every gate-enable slack stay as in 1.1.
+worst.
+
+A cell's change alters the delays and slews of the paths through its own
+pins and, through its input capacitance, of the paths through the output
+pins that drive its inputs; no wire changes, so no other path does. Each
+change is checked on those pins: each pin's floor is its setup and hold
+slack before any change, or the margin where that is lower, so a path under
+the margin loses nothing and no other path falls under it. No register
+changes, so every clock arrival stays. The worst slacks and every
+gate-enable slack thus stay as in 1.1.
+
+Each round changes every cell that keeps the margin plus the round's
+headroom. Where pins then fall under their floors, the cells changed in that
+round that reach them go back half at a time, those worth least first (a
+change from LVT before one from SLVT, which saves about ten times as much,
+then the least slack), until every floor holds, so that a path keeps as many
+of its changes as it can carry. A cell that went back may change again in a
+later round; the schedule ends with two rounds at the margin itself.
 
 The 5% on-chip variation is inside that timing: the SDC's derates apply to the
 changed cells' slower delays as to every other cell, so the margin only has
@@ -810,7 +829,10 @@ recovery ran, and are kept as set:
 The margin and the register rule above came from two trials that sign-off
 read (run record "Power recovery of release 1.2"). With them the estimate is
 0.029 mW of leakage and about 0.06 mW of power at TT, so the power goal asks
-for more than the revised estimate's half.
+for more than the revised estimate's half. With the near-critical
+neighbourhoods kept whole, the recovery saved 0.070 mW and missed the power
+goal; the check of each change on the pins that it alters, and the undo by
+halves, then reached it (run record "Power recovery of release 1.2").
 
 SRAM clocks on idle banks and lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

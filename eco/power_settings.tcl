@@ -28,10 +28,10 @@ set recovery_sram_early 0.68
 set recovery_max_slew 288
 
 # Headroom schedule: round N swaps the cells whose worst setup slack keeps
-# the margin plus this headroom. Cells whose swap breaks a margin go back
-# and stay; large headroom first lets deep paths take only what they can
-# spare.
-set recovery_headroom {240 160 100 60 40 25 15 8 4 0}
+# the margin plus this headroom. Large headroom first lets deep paths take
+# only what they can spare; cells that went back try again in the later
+# rounds, the last two of which let them settle at the margin.
+set recovery_headroom {240 160 100 60 40 25 15 8 4 0 0 0}
 
 # Downsizing after the swaps: a cell of the same function and threshold one
 # size smaller, only where every routed connection keeps landing on the

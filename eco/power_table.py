@@ -181,7 +181,7 @@ def estimate(slack_path, cells_path, tt_path, ss_path, libdir, margin):
         slvt = sum(1 for r in picked if r[1].endswith('_SL'))
         out.append([label, len(picked), slvt, len(picked) - slvt, '%.4f' % save_tt, '%.4f' % save_ss, '%.4f' % save_internal])
     kept = [r for r in rows if r[2] and re.search(r'_(SL|L)$', r[1])]
-    out.append(['kept by a near-critical neighbour', len(kept), sum(1 for r in kept if r[1].endswith('_SL')),
+    out.append(['in a near-critical neighbourhood', len(kept), sum(1 for r in kept if r[1].endswith('_SL')),
                 sum(1 for r in kept if r[1].endswith('_L')), '-', '-', '-'])
     table('Threshold recovery: SLVT and LVT candidates by setup slack (ps) at SS in the recovery session, '
           'and the leakage they save at RVT (Liberty means, mW)',
