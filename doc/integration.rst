@@ -143,18 +143,18 @@ build.
 Release 1.2
 -----------
 
-Release 1.2 recovers leakage and power on release 1.1's routed database: 6,330
-logic cells go to a higher threshold or, 351 of them, to a smaller size of the
+Release 1.2 recovers leakage and power on release 1.1's routed database: 7,757
+logic cells go to a higher threshold or, 378 of them, to a smaller size of the
 same function, in place (run record "Power recovery of release 1.2"). For
 integration the following changed:
 
 - The timing models (``handoff/1.2/finfoot_ssc_ss.lib`` and ``_ff.lib``):
   the arcs through the swapped cells inside the block are slower, within the
-  margins that the block keeps; the worst setup and hold slack inside the
-  block, every gate-enable slack and the clock arrivals are as in release
-  1.1. Take the 1.2 Liberty files with the 1.2 GDS.
+  margins that the block keeps; the worst hold slack inside the block, every
+  gate-enable slack and the clock arrivals are as in release 1.1, and the
+  worst setup slack is 0.2 ps larger. Take the 1.2 Liberty files with the 1.2 GDS.
 - Leakage and power at TT fall (section Power figures of the run record);
-  the leakage of the kit cells at SS falls by more than a quarter. The
+  the leakage of the kit cells at SS falls by about a third. The
   SRAMs' share, typical views only, does not change.
 - The GDS's threshold implants change under the swapped cells; the netlist
   names other masters for them.

@@ -4,22 +4,24 @@ Power recovery of release 1.2
 Release 1.2 recovers leakage and power on release 1.1's routed database.
 ``make eco2`` lists the smaller sizes that keep every routed landing
 (``eco/downsize.py``), then moves logic cells up in threshold and down in
-size where every path through them keeps the recovery margin
-(``eco/power.tcl``), runs the flow's repair rounds, fills, checks release
+size where every path that the change alters keeps the recovery margin, or
+its slack if that was lower (``eco/power.tcl``), runs the flow's repair rounds, fills, checks release
 1.1's margins on the final extraction (``eco/power_check.tcl``) and streams
 the GDS. The plan's section "Power recovery of release 1.2" gives the
 measures, the margin and the goals. The figures below are from ``make eco2``
 and a whole sign-off run of ``signoff/finfoot_ssc_eco2.toml`` in the working
-checkout on commit ``b0a46a5`` (database built by the scripts of commit
-``80dfe64``), against release 1.1's release run on commit ``d5b75f9``
-(run record "Release 1.1"). The release run of 1.2 is in run record
+checkout on commit ``16bf17f`` (database built by the scripts of commit
+``a7762f5``), against release 1.1's release run on commit ``d5b75f9``
+(run record "Release 1.1"); the tables by threshold and class compare it
+with a power-only sign-off run of release 1.1 in the same checkout, which
+read the same 119.856 mW. The release run of 1.2 is in run record
 "Release 1.2".
 
 Trials and their faults
 -----------------------
 
-Each trial ran the whole stage on release 1.1's database; sign-off read the
-last three.
+Each trial ran the whole stage on release 1.1's database; sign-off read
+trials 4 to 8, the last three with whole runs.
 
 1. Slacks read in the wrong unit (the timer gives ps here): every swap looked
    safe and the worst setup at SS fell to -0.2 ps; the stage's own
@@ -54,6 +56,24 @@ last three.
    (``host_rx_data_q[52]`` at 350.534 ps became ``peer_q[10]`` at
    350.524 ps). Registers now keep their threshold. Sign-off's slack-only
    run then read every worst slack equal to release 1.1's.
+7. With the near-critical neighbourhoods kept whole (5,730 cells) and every
+   cell that broke a margin sent back for good, the whole sign-off run on
+   commit ``b0a46a5`` passed every check but the power goal: 119.786 mW
+   against at most 119.77 mW, with 6,330 cells changed and leakage 3.174 mW.
+   Rounds 4 to 10 had sent 3,842 cells back for good, every cell changed in
+   its round on each failing path, and the neighbourhoods held 1,142 SLVT
+   and LVT cells.
+8. A change alters only the paths through its own pins and, by its input
+   capacitance, those through the output pins that drive it, so each change
+   is now checked on those pins against their slack before any change, or
+   the margin where that is lower, and the neighbourhoods may change where
+   the check holds. Alone, this changed 6,340 cells (not read by sign-off).
+   Cells that fail go back half at a time, the least slack first: 7,224
+   cells (not read by sign-off). Cells sent back may change again in later
+   rounds: 7,712 cells, sign-off's power check 119.773 mW. Changes from LVT
+   go back before those from SLVT, which save about ten times as much, and
+   two more rounds at the margin end the schedule: 7,757 cells, 119.769 mW,
+   the database of this record. The stage took 96 s.
 
 The goals were set from the first estimate, with registers among the
 candidates and a 15 ps margin, and were kept as set.
@@ -66,20 +86,20 @@ Sign-off at TT over the workload (mW):
 ==================== ======== ======== ========
 Figure               1.1      1.2      change
 ==================== ======== ======== ========
-total                119.856  119.786  -0.070
-internal              49.036   49.011  -0.025
-switching              7.612    7.601  -0.011
-leakage                3.208    3.174  -0.034
+total                119.856  119.769  -0.087
+internal              49.036   49.007  -0.029
+switching              7.612    7.600  -0.012
+leakage                3.208    3.162  -0.046
 clock                  6.027    6.027   0.000
-sequential            14.012   14.007  -0.005
-combinational          4.644    4.579  -0.065
+sequential            14.012   14.006  -0.006
+combinational          4.644    4.562  -0.082
 macro                 95.173   95.173   0.000
 ==================== ======== ======== ========
 
 Leakage at SS (0.63 V, 100 C), from ``make eco2-power-report`` on each final
-database with the SS views alone: 3.749 to 3.582 mW in all, 0.655 to
-0.488 mW (-25%) in the kit cells, of which the other logic went from 0.389
-to 0.222 mW (-43%). The SRAMs' 3.094 mW is their typical view and does not
+database with the SS views alone: 3.749 to 3.522 mW in all, 0.655 to
+0.429 mW (-35%) in the kit cells, of which the other logic went from 0.389
+to 0.162 mW (-58%). The SRAMs' 3.094 mW is their typical view and does not
 change.
 
 Threshold mix of the kit cells (``make eco2-tables-record``; cells, and
@@ -88,23 +108,24 @@ leakage in mW):
 ===== ================ ================= =============== ===============
 Vt    cells            total TT          leakage TT      leakage SS
 ===== ================ ================= =============== ===============
-SLVT  5,448 -> 2,796   6.746 -> 6.582    0.098 -> 0.065  0.488 -> 0.328
-LVT   6,114 -> 3,947   1.496 -> 1.208    0.008 -> 0.006  0.060 -> 0.048
-RVT   64,052 -> 68,871 16.441 -> 16.824  0.009 -> 0.010  0.107 -> 0.112
+SLVT  5,448 -> 1,803   6.746 -> 6.527    0.098 -> 0.052  0.488 -> 0.263
+LVT   6,114 -> 4,282   1.496 -> 1.192    0.008 -> 0.006  0.060 -> 0.052
+RVT   64,052 -> 69,529 16.441 -> 16.877  0.009 -> 0.010  0.107 -> 0.113
 ===== ================ ================= =============== ===============
 
-The SLVT share of cells went from 7.2% to 3.7% (``make slvt-share``:
-2,796 of 75,625 cells).
+The SLVT share of cells went from 7.2% to 2.4% (1,803 of 75,625 cells).
 
-Changes (sign-off's ``frozen`` check against 1.1's final DEF): 6,330 cells
+Changes (sign-off's ``frozen`` check against 1.1's final DEF): 7,757 cells
 resized, none added, removed or moved, no net routed again. The stage's own
-count: 3,346 LVT to RVT, 1,484 SLVT to RVT, 1,168 SLVT to LVT, and 351
-downsized (337 of them in the first round), each in place.
+count: 3,770 LVT to RVT, 1,718 SLVT to RVT, 1,927 SLVT to LVT, and 378
+downsized (342 of them in the first round), each in place.
 
-Timing, sign-off, SS, TT and FF, both modes: every worst setup and hold
-slack equals release 1.1's (setup +10.116 ps at SS, hold +9.935 ps at FF and
-+21.974 ps at SS, in both modes). The gate enables, flow at SS (setup) and at
-the worst corner for hold, before and after:
+Timing, sign-off, SS, TT and FF, both modes: every worst hold slack equals
+release 1.1's (+9.935 ps at FF and +21.974 ps at SS, in both modes), and the
+worst setup at SS in the functional mode rose from +10.116 to +10.313 ps:
+a cell one threshold up has about 3% less input capacitance, so the changed
+loads of near-critical drivers made them faster. The gate enables, flow at
+SS (setup) and at the worst corner for hold, before and after:
 
 =============== ============== ==============
 Regional gate   setup (ps)     hold (ps)
@@ -124,30 +145,37 @@ was routed again.
 What stopped the recovery
 -------------------------
 
+Counts from the stage's slack table before any change
+(``reports/6_power_slack.tsv``) and its list of changes:
+
 - Near-critical paths. With the 25 ps margin, 76 endpoints lie under it in
   the flow, 65 of them the lanes' RX host data registers on paths from
   ``host_rx_ready``, five in the servo, the rest in the TX host, the gate
-  control, the TX entry and the register file. Their cells, neighbours and
-  input drivers keep 5,730 cells; 1,142 of them are SLVT or LVT candidates
-  (695 SLVT), most in the control column (500) and the tables (369).
-- Deep paths: rounds of falling headroom undid 4,066 swaps that broke the
-  margin, most at 60 and 40 ps of headroom.
+  control, the TX entry and the register file. Their neighbourhoods hold
+  5,730 cells, 1,142 of them SLVT or LVT candidates (695 SLVT). Of these,
+  733 changed under the per-pin check (473 SLVT), 130 lie on paths under
+  the margin themselves, and 279 would cost a pin that they alter some of
+  its slack.
+- Deep paths: outside the neighbourhoods, 2,014 SLVT and LVT candidates
+  keep their threshold (645 SLVT), almost all with 40 ps or more through
+  them, because the other changes on their paths use that slack down to the
+  margin. The rounds sent cells back 27,300 times in all, counting each
+  retry.
 - Registers, all kept (above), and the clock network, the gate-enable paths
   and the synchronizers, kept by rule.
-- Downsizing: 351 of 516 candidates; the others would break the slew margin
+- Downsizing: 378 of 516 candidates; the others would break the slew margin
   or the timing margin. Repair's buffers have no smaller size that keeps
   their routed landings.
 
-The power goal is missed: 119.79 mW against at most 119.77 mW
-(``signoff/pending``). The leakage goal (at most 3.189 mW) and the goals on
-the change (nothing added, removed, moved or routed again; at most 10,813
-cells resized) pass.
+The power goal is met by 0.001 mW: 119.769 mW against at most 119.77 mW.
+The leakage goal (at most 3.189 mW) and the goals on the change (nothing
+added, removed, moved or routed again; at most 10,813 cells resized) pass.
 
 Next measures
 -------------
 
 - Clock gating of the SRAMs by their enables, in the RTL: up to 15.5 mW at
-  TT by the plan's estimate, two hundred times what this release saved.
+  TT by the plan's estimate, about 180 times what this release saved.
 - Threshold recovery of the registers, with the port budgets' reference
   fixed to a named register in the constraints, so that the clock pins'
   load no longer moves every port path; about 0.05 mW more by the trials.
