@@ -124,7 +124,21 @@ Timing, sign-off, SS, TT and FF, both modes: every worst hold slack equals
 release 1.1's (+9.935 ps at FF and +21.974 ps at SS, in both modes), and the
 worst setup at SS in the functional mode rose from +10.116 to +10.313 ps:
 a cell one threshold up has about 3% less input capacitance, so the changed
-loads of near-critical drivers made them faster. The gate enables, flow at
+loads of near-critical drivers made them faster. Worst slack per mode and corner in
+the release runs' whole sign-off of each configuration (run record "Release
+1.2", ps):
+
+====== ====== ============ ============ ============ ============
+Mode   Corner 1.1 setup    1.2 setup    1.1 hold     1.2 hold
+====== ====== ============ ============ ============ ============
+func   SS         +10.116      +10.313      +21.974      +21.974
+func   FF        +173.022     +173.016       +9.935       +9.935
+scan   SS       +5577.047    +5577.047      +21.974      +21.974
+scan   FF       +5784.084    +5784.084       +9.935       +9.935
+====== ====== ============ ============ ============ ============
+
+Setup at FF, which the margins do not hold, lost 0.006 ps in the
+functional mode. The gate enables, flow at
 SS (setup) and at the worst corner for hold, before and after:
 
 =============== ============== ==============

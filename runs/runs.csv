@@ -24,5 +24,5 @@ release-1.0,signoff,265 x 166,12.9,0.0,8.9,0,0,26000,61.7,63968,6.7,Release 1.0
 eco1-change,eco change,265 x 166,-320.6,-8364.9,22.2,0,0,,,,,Lane gate hold as a functional ECO
 eco1-repair,eco repair,265 x 166,12.6,0.0,10.3,0,0,,,,,Lane gate hold as a functional ECO
 eco1-signoff,signoff,265 x 166,10.1,0.0,9.9,0,0,26058,61.8,64101,,Lane gate hold as a functional ECO
-eco2-power,eco power,265 x 166,9.4,0.0,10.3,0,0,26053,61.8,64101,3.7,Power recovery of release 1.2
-eco2-signoff,signoff,265 x 166,10.1,0.0,9.9,0,0,26053,61.8,64101,3.7,Power recovery of release 1.2
+eco2-power,eco power,265 x 166,9.4,0.0,10.3,0,0,26053,61.8,64101,2.4,Power recovery of release 1.2
+eco2-signoff,signoff,265 x 166,10.3,0.0,9.9,0,0,26053,61.8,64101,2.4,Power recovery of release 1.2

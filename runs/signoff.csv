@@ -29,3 +29,18 @@ finfoot_ssc_eco1,setup_slack_ns,0.010116
 finfoot_ssc_eco1,synth_cells,64101
 finfoot_ssc_eco1,timed_endpoints,68170
 finfoot_ssc_eco1,wire_length_um,630250
+finfoot_ssc_eco2,bench_payload_words_per_slot,227
+finfoot_ssc_eco2,bench_servo_latency_cycles,7
+finfoot_ssc_eco2,cell_area_um2,11707.3
+finfoot_ssc_eco2,core_area_um2,43002.3
+finfoot_ssc_eco2,die_area_um2,43990
+finfoot_ssc_eco2,excepted_endpoints,9716
+finfoot_ssc_eco2,exceptions,32
+finfoot_ssc_eco2,hold_slack_ns,0.009935
+finfoot_ssc_eco2,max_delays_ns,13.9111
+finfoot_ssc_eco2,period_ns,0.711111
+finfoot_ssc_eco2,power_mw,119.769
+finfoot_ssc_eco2,setup_slack_ns,0.010313
+finfoot_ssc_eco2,synth_cells,64101
+finfoot_ssc_eco2,timed_endpoints,68170
+finfoot_ssc_eco2,wire_length_um,630250
