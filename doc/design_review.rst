@@ -315,3 +315,92 @@ certain outcome for accesses that can go either way.
      - They read 0 and ignore writes.
      - ``+test=lane_gating`` writes all ones to GATE_HOLD and reads back the
        lane bits alone
+
+Review of revision 2
+--------------------
+
+Revision 2 (Finfoot-SSC plan, section Revision 2) was reviewed in the same
+way: one reviewer who had no part in the plan was given the requirements and
+the plan with its new section, and worked cases through the change, the
+common accesses first, then limits, errors and mode changes, then the
+budgets. The first three rows were known from the plan's own derivation
+before the review; the fourth came up while the section was written, and the
+last two are the reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The RTL's clock-gate wrapper is the kit's ICGx2, the only gate that the
+       locked testbench models. On a macro clock pin (25 fF) it gives 117 ps
+       of slew at TT and 188 ps at SS, against sign-off's 60 ps clock-pin
+       limit, and 110 ps of delay at SS, a third of the insertion budget.
+     - high
+     - The layout gives every leaf gate ICGx8DC in LVT before placement and
+       fixes it beside its macro's clock pin: 28 ps of slew at TT and 36 ps
+       of delay at SS on that load. The RTL keeps ICGx2, so the testbench
+       and the equivalence proof see the same function.
+     - ``make clock-report``: slew at TT at every macro clock pin against
+       60 ps and each leaf gate's delay at SS; sign-off ``clocks`` and
+       ``electrical``
+   * - G2
+     - In the TX lanes the macro enable ``buffer_ce`` is decoded from
+       registers in two or three gates, so the leaf gate's enable is not a
+       register output, as it is in the RX lanes and the tables, and its
+       setup is captured at the gate's clock, the gate's delay ahead of the
+       flops'.
+     - medium
+     - The decode stays, because a register there would move every TX buffer
+       access by a cycle. The budget leaves about 495 ps for the gates and
+       the wire, and the eight TX leaf-gate enable slacks are reported by
+       name.
+     - ``make clock-report``, leaf-gate enable table; sign-off ``slack``
+       (gating checks) in both modes
+   * - G3
+     - The tables' macros are enabled on 4 to 7% of the edges that reach
+       them (1.5 to 2.5% of all cycles over a clocked share of 36.5%), so
+       10.5 mW of the views' clock power is drawn with the enable low, and
+       5.0 mW in the lane buffers.
+     - medium
+     - This is the change's reason: each macro's clock is gated by its own
+       enable. The power goal of the revision-2 configuration asks for half
+       the estimated saving.
+     - sign-off ``power`` and ``goals`` on the workload, whole run of
+       ``finfoot_ssc_rev2``
+   * - G4
+     - The regional gates' placement procedure ranks rows by their distance
+       in y alone and takes the first row segment with a free site within
+       400 sites. For the tables' west bank pairs that was the control
+       column's segment, so four leaf gates landed 10 to 18 um from their
+       clock pins, on the far side of the phase macro.
+     - medium
+     - Leaf gates take the free site nearest the point over every row
+       segment, by distance in x and y. The regional gates keep their
+       procedure, so the released layouts stay as they were.
+     - ``make check-floorplan`` on revision 2: every leaf gate within 5 um
+       of its macro's halo and clock pin
+   * - G5
+     - The leaf-gate step took any ICG that drives an SRAM clock pin. In
+       releases 1.0 to 1.2 the macro clock pins hang on the regional gates'
+       nets, so a rebuild of a released layout would have swapped the five
+       regional gates to the leaf cell and moved them beside a macro,
+       changing the trunk taps and every later DEF.
+     - high
+     - A leaf gate is a clock gate whose output drives SRAM clock pins and
+       nothing else.
+     - The final DEFs of releases 1.0, 1.1 and 1.2 rebuilt with the changed
+       scripts, compared with those of the released scripts
+   * - G6
+     - The plan said that every run reports the eight TX leaf-gate enable
+       slacks by name. The flow's stages name only the lane 3 regional gate
+       and list the five worst enables.
+     - low
+     - The plan names the clock report, which ``make signoff`` runs on
+       revision 2, as the place where they are reported.
+     - ``make clock-report`` on revision 2

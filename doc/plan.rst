@@ -861,3 +861,263 @@ together), and would add a gate's delay to the macros' clock, which the tree
 then balances. The specification's fixed 60 mW of SRAM power does not follow
 the activity in sign-off; if the arrays' real power follows their accesses,
 the saving grows. That is an RTL change for a later release, not part of 1.2.
+
+Revision 2
+----------
+
+Revision 2 stops each SRAM's clock on the edges at which the SRAM is not
+accessed, which removes most of the 15.5 mW found in the subsection "SRAM
+clocks on idle banks and lanes". Its function, registers, ID (``8'h02``),
+outline, pins and pin order are those of releases 1.1 and 1.2. It is laid
+out again from synthesis, and release 1.2's threshold recovery then runs as
+a stage on its routed database. This section was written before the layout
+ran, and it sets the goals of the revision-2 configuration.
+
+Sources
+~~~~~~~
+
+``make rev2-source`` copies release 1.1's patched sources, which
+``make eco-source`` writes to ``build/eco/src``, to ``build/rev2/src`` and
+applies ``rev2/sram_clock_gates.patch``. The patch puts a leaf clock gate, the
+clock-gate wrapper ``ssc_clock_gate`` with the kit's ICGx2_ASAP7_75t_R, in
+each SRAM wrapper (``ssc_sram_256x32`` and ``ssc_sram_256x64``) in front of
+the macro's clock pin. Its enable is the macro's own ``ce``, and its test
+enable is the regional gates' own (``test_mode``, passed down as
+``test_enable``). Nothing else changes. Of the 24 leaf gates, eight are
+under the tables' regional gate and four under each lane's:
+
+================== ============================================= ============================ ========================
+Behind the gate of Leaf gates                                    Enable                       Logic after its register
+================== ============================================= ============================ ========================
+tables             ``u_tables.g_bank[b].u_phase``, ``u_latency`` ``phase_ce``, ``latency_ce`` none
+lane *i*, RX side  ``g_lane[i].u_rx.u_buffer0``, ``u_buffer1``   ``memory_ce_q[b]``           none
+lane *i*, TX side  ``g_lane[i].u_tx.u_buffer0``, ``u_buffer1``   ``buffer_ce[b]``             two or three gates
+================== ============================================= ============================ ========================
+
+In the TX lanes ``buffer_ce[b]`` is
+``buffer_we[b] | (read_state_q == READ_ACTIVE && send_buffer_q == b)``, decoded
+from registers. It stays decoded, because a register there would move every
+TX buffer access by a cycle, and revision 2 keeps release 1.1's timing of
+every access.
+
+The flow runs from synthesis in ``build/rev2`` (``make rev2``) with the
+scripts of the releases. A change to a flow script that the released stages
+share must leave the final DEFs of releases 1.0, 1.1 and 1.2 exactly as they
+were, and a comparison of the three shows it before the change lands.
+
+Leaf gates
+~~~~~~~~~~
+
+A leaf gate drives one macro clock pin, 25 fF in both SRAM views, and about
+1 fF of wire, from an input slew of about 35 ps. Sign-off holds every clock
+pin's slew to 60 ps on ASAP7. For that load the kit's NLDM tables give:
+
+===================== ============ =========== =========== ===============
+Cell                  delay SS     slew SS     slew TT     clock pin (SS)
+===================== ============ =========== =========== ===============
+ICGx2 RVT (RTL)       110 ps       188 ps      117 ps      2.06 fF
+ICGx6p67DC LVT        39 ps        49 ps       32 ps       5.75 fF
+ICGx8DC RVT           48 ps        51 ps       32 ps       5.56 fF
+ICGx8DC LVT           36 ps        42 ps       28 ps       5.75 fF
+ICGx8DC SLVT          29 ps        37 ps       25 ps       5.94 fF
+===================== ============ =========== =========== ===============
+
+The RTL's cell gives three times the slew limit at SS, and every LVT cell
+below ICGx6p67DC misses it too. ICGx8DC in LVT, the plan's base threshold,
+leaves 18 ps of the limit for the wire and the derate and has the shortest
+delay of the LVT cells (26 ps at TT, 19 ps at FF). The RVT cell keeps only
+9 ps of margin, and the SLVT cell would count against the SLVT share and
+leaks about ten times as much.
+
+Before global placement the layout swaps each leaf gate's master to
+ICGx8DC_ASAP7_75t_L (``leaf_gate_cell`` in the flow's settings). It finds the
+leaf gates by query, as the clock gates whose output drives SRAM clock pins
+and nothing else, and places each one, fixed, on the free site nearest that
+pin over every row segment, 1.5 um outside the macro's halo on the pin's
+side. The flow marks every ICG dont_use, so repair
+never sizes one, and after the tree it keeps the leaf gates and their output
+nets as they are.
+
+Cases
+~~~~~
+
+A leaf gate's latch is transparent while its clock is low and holds while it
+is high, and the gate's output is its clock ANDed with the latch. A macro
+therefore gets a rising edge exactly when its ``ce`` was high just before
+it, and samples that same ``ce`` at that edge. An edge with ``ce`` high does
+what it did in release 1.2, and an edge with ``ce`` low, which only drove
+the view's ``rd_out`` to X, no longer reaches the macro.
+
+Reset entry and exit. When ``core_rst_n`` falls, the synchronized reset
+forces every regional gate open, and the ``ce`` registers clear at the next
+edge (in TX, ``write_valid_q`` and ``read_state_q``, from which
+``buffer_ce`` is decoded). A macro whose ``ce`` was already high gets that
+edge and completes its access, as in release 1.2. From then on every ``ce``
+is low and no macro sees an edge, and since every ``ce`` leaves reset low,
+the first edge after the release clocks no macro either.
+
+A regional gate closing and reopening while a ``ce`` is high. A closed
+regional gate holds its clock low, so each leaf latch below it follows its
+``ce``, which cannot change, because its registers sit behind the same
+gate. The first regional edge after reopening reaches the macro only if
+``ce`` is high then, and the macro samples that same ``ce``. An access
+requested before the close happens at that edge, with its held address and
+data, as in release 1.2.
+
+The tables' clear after reset. ``phase_ce`` and ``latency_ce`` are high on
+every clear cycle, so every clear write is clocked. With R the first edge at
+which the tables see the reset released, both macros of every bank see:
+
+========= ===================== ====================== ========================
+Edge      ``clear_address``     ``ce``, ``we``,        Macros
+          after the edge        ``addr`` after it
+========= ===================== ====================== ========================
+R         1                     1, 1, 0                no edge (``ce`` was 0)
+R + 1     2                     1, 1, 1                write 0 at address 0
+R + k     k + 1                 1, 1, k                write 0 at address k - 1
+R + 255   0, clearing ends      1, 1, 255              write 0 at address 254
+R + 256   0                     from the requests      write 0 at address 255
+========= ===================== ====================== ========================
+
+Read data held across idle cycles. The kit's SRAM model drives ``rd_out``
+to X on an edge with ``ce`` low. With the gate there is no such edge, so
+``rd_out`` holds the last word read. The RTL uses read data only in the
+cycle after a read. The tables load their read registers only then
+(``phase_read_pending``), and the lanes register ``rd_out`` on every edge
+but use it only as a TX payload word or behind an RX read tag, so neither
+the X nor the held word is used. In simulation ``host_rx_data`` can now
+show the last word read while ``host_rx_valid`` is low, where it showed X.
+
+Scan shift. ``test_mode`` holds every leaf gate open, as it holds the
+regional gates, so in scan shift every macro sees every shift edge as in
+release 1.2, takes arbitrary accesses from the scan flops and holds
+undefined data afterwards. The core reset that starts functional use clears
+the tables. When ``test_mode`` falls, a latch whose clock is low takes
+``ce`` at once and one whose clock is high holds 1 until the clock falls, so
+no clock pulse at a macro is cut short.
+
+Clock tree
+~~~~~~~~~~
+
+The trunk, the regional gates, the ungated branch's stage and the taps are
+those of the section "Clock trunk". Below each regional gate the tree
+builder balances a leaf gate's clock pin against the flops, counting the
+time behind the gate (its delay and its output wire). The leaf gate's clock
+pin is therefore a sink whose target is the flops' less the gate's delay,
+and the macro clock pin behind it lands on the flops' target. The gate's
+clock pin, 5.75 fF at SS, takes the place of the macro's 25 fF in the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Budget
+     - Specification
+     - Plan
+   * - trunk arrival at each regional gate
+     - 150 to 190 ps
+     - 170 ps, taps within 10 ps, as released
+   * - leaf gate delay at SS
+     - inside the insertion
+     - 36 ps on 26 fF, 34 to 39 ps over input slews of 20 to 60 ps, so
+       36 +- 3 ps
+   * - insertion at every flop and macro clock pin
+     - at most 380 ps
+     - flops as released: trunk 170, gate or matched stage 30, local tree
+       145 +- 15, so 345 +- 25 ps. Macros: trunk 170, regional gate 30,
+       local tree to the leaf gate 109 +- 15, leaf gate 36 +- 3, so
+       345 +- 28 ps
+   * - skew across the core domain
+     - at most 60 ps
+     - taps 10, gate mismatch 5, local windows 30, leaf gate 6, so 51 ps
+
+The worst insertion is 373 ps at a macro clock pin, 7 ps inside the limit,
+and the skew is 9 ps inside its limit. The gate's load is fixed, so its
+spread comes from its input slew alone. ``make clock-report`` counts each
+macro clock pin behind a leaf gate as a sink of its region, gives the slew
+at TT at every macro clock pin, and lists the leaf gates apart.
+
+Timing
+~~~~~~
+
+A leaf gate's enable is a one-cycle path from the ``ce`` register to the
+gate's enable pin, captured at the gate's clock arrival, the gate's delay
+before the flops'. It launches at about 345 ps and is captured at 309 ps
+plus the period, at 1,020 ps. Of the 675 ps between, the setup uncertainty
+takes 20 ps, the launch flop's clock-to-output about 75 ps and ICGx8DC's
+enable setup about 85 ps at SS, which leaves about 495 ps for the logic and
+the wire before derates. The path is a wire from a register beside the
+macro in the RX lanes and the tables. In the TX lanes it has two or three
+gates, and the clock report (``make clock-report``, which ``make signoff``
+runs on every layout) gives the setup and hold slack of the eight TX leaf
+gates' enables by name (``g_lane[i].u_tx.u_buffer0.u_clock_gate.u_icg`` and
+``u_buffer1``). For hold the launch comes the gate's delay after the capture
+(19 ps at FF), and the kit's hold requirement on the enable is negative.
+
+The SRAM input paths (``addr_in``, ``we_in``, ``wd_in`` and ``ce_in``) and
+output paths (``rd_out`` to the read registers) see the macro's clock at the
+gate's output. The tree counts the gate's delay, so that arrival is about
+release 1.2's insertion, and these paths keep their budgets of the section
+"Timing plan". The macro's clock slew becomes the gate's, 42 ps at SS,
+inside the range of the views' tables.
+
+Setup is timed at SS with 20 ps of uncertainty and 5% OCV (the SRAMs' typical
+view with its 10% derate), and hold at SS and FF, in both modes. Revision 2
+adds no timing exception.
+
+Power and goals
+~~~~~~~~~~~~~~~
+
+Release 1.2 read 119.769 mW in all and 3.162 mW of leakage at TT over the
+workload (release run of 1.2). The leaf gates stop the 15.5 mW of SRAM
+internal power drawn on edges with the enable low, less their own power and
+a change in the tree's load. Their internal power is the kit's TT Liberty
+energy of ICGx8DC_ASAP7_75t_L on CLK and GCLK at 35 ps and 26 fF (4.1 fJ for
+an edge passed, 1.5 fJ for one stopped) over each macro's clocked edges. The
+load term is C·V² on each clocked edge for the 18.8 fF that the tree no
+longer drives at a macro (25 fF less the gate's 6.2 fF at TT), less 26 fF
+on each edge that the gate passes.
+
+==================================================== ========== ==========
+mW at TT over the workload                           Tables (8) Lanes (16)
+==================================================== ========== ==========
+SRAM clock power on edges with the enable low        -10.5      -5.0
+leaf gates' internal power                           +0.007     +0.027
+tree load, and the macro pin on the edges passed     -0.035     +0.004
+leaf gates' leakage                                  +0.0001    +0.0001
+net change                                           -10.53     -4.97
+==================================================== ========== ==========
+
+The small terms cancel to within 0.003 mW, so the estimate is a saving of
+15.5 mW, about 104.3 mW in all. The goals of the revision-2 configuration
+were set from it before the layout ran:
+
+================== ============================= ========= =============
+Figure             Release 1.2                   Estimate  Goal
+================== ============================= ========= =============
+power_mw           119.769 (release run of 1.2)  104.3     at most 112.0
+leakage_power_mw   3.162 (release run of 1.2)    3.162     at most 3.189
+================== ============================= ========= =============
+
+The power goal asks for half of the estimated saving, 119.77 less 7.75 mW,
+rounded down, and stays at 112.0, because the SRAM views' clock energy per
+edge and the workload's activity are the estimate's only basis. The leakage
+goal is release 1.2's. The SRAM views leak 3.094 mW, which leaves 0.095 mW
+for the kit cells. A fresh layout starts near release 1.1's 0.115 mW, and
+release 1.2's recovery reached 0.068 mW, so this goal rests on the recovery
+stage. The recovery keeps its margins and rules (section "Power recovery of
+release 1.2"), and revision 2 keeps its SLVT share and the kit cells' SS
+leakage at or below release 1.2's 2.38% (release run of 1.2) and 0.429 mW
+(run record "Power recovery of release 1.2").
+
+Integration
+~~~~~~~~~~~
+
+Revision 2 replaces release 1.2 in the chip without a change there. Its
+ports, pin shapes and places, pin order (Finfoot-SSC integration notes,
+section Pin order) and outline are release 1.2's, and its sign-off
+configuration, ``finfoot_ssc_rev2``, holds them to release 1.2's final DEF
+in its frozen table. The function, registers and ID, the modes, the
+constraints, port budgets, reset lengths and supply pins are unchanged. The
+hand-off views are built again from revision 2's database, so the Liberty
+models, SPEF, netlist and clock-tree report are new.
