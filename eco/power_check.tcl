@@ -1,10 +1,11 @@
 # Margins of the power recovery on the final database and its extraction,
 # which the finish stage writes after fill as it did for release 1.1: every
-# margin of release 1.1 that eco/power.tcl noted on 1.1's final extraction
-# must stand
+# margin that eco/power.tcl noted before the recovery must stand, or keep
+# the recovery margin where it had more
 
 source flow/settings.tcl
 source flow/libraries.tcl
+source eco/power_settings.tcl
 source eco/power_lib.tcl
 set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
@@ -33,7 +34,8 @@ dict for {key value} $before {
   }
   set now [dict get $after $key]
   puts [format "power check: %-40s %9.2f -> %9.2f ps" $key $value $now]
-  if {$now < $value - 0.005} {
+  set floor [expr {[string match *setup* $key] ? $recovery_setup_margin : $recovery_hold_margin}]
+  if {$now < min($value, $floor) - 0.005} {
     lappend lost $key
   }
 }

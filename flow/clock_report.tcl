@@ -31,7 +31,8 @@ proc trunk_taps {} {
   return [lmap tap [lsort -integer -index 0 $taps] {lindex $tap 1}]
 }
 
-# Clock pins behind a net, past the buffers of its tree
+# Clock pins behind a net, past the buffers of its tree and the leaf gates
+# in front of SRAMs (revision 2), whose clock pins stand for the macros'
 proc clock_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -44,12 +45,28 @@ proc clock_sinks {net} {
       set master [$inst getMaster]
       if {![$master isBlock] && [string match BUF* [$master getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [$master getName]] && [leaf_gate $inst]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
       } else {
         lappend sinks $iterm
       }
     }
   }
   return $sinks
+}
+
+# A leaf gate drives SRAM clock pins only
+proc leaf_gate {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc pin_name {iterm} {

@@ -114,6 +114,14 @@ foreach iterm [trunk_taps] {
   }
 }
 
+# Keep the leaf gates in front of the SRAMs and their nets as placed
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [leaf_gate $inst]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm GCLK] getNet] getName]]
+  }
+}
+
 # Port budgets from the tree, then repair at both corners in both modes
 read_constraints_after_tree
 estimate_parasitics -placement

@@ -18,6 +18,11 @@ read_constraints_after_tree
 read_spef $input.spef
 report_scenes eco_${round}_before
 
+# Setup margin of the rounds after revision 2's threshold recovery
+if {[info exists ::env(ECO_RECOVERED)]} {
+  set setup_margin $recovered_setup_margin
+}
+
 # Count the scenes that miss the margins
 proc scenes_missing {setup_limit hold_limit} {
   global scenes

@@ -6,7 +6,13 @@ source flow/hooks.tcl
 set pnr_dir $::env(PNR_DIR)
 set report_dir $pnr_dir/reports
 file mkdir $report_dir
-read_db $pnr_dir/6_eco.odb
+# The repaired database, or another that the make call names (revision 2's
+# after its threshold recovery)
+if {[info exists ::env(FINISH_INPUT)]} {
+  read_db $::env(FINISH_INPUT)
+} else {
+  read_db $pnr_dir/6_eco.odb
+}
 
 # Utilization of cells, taps and SRAMs over the core less the keep-out
 set block [ord::get_db_block]

@@ -82,6 +82,16 @@ set tree_window 6.0
 set control_root_cell BUFx12f_ASAP7_75t_SL
 set delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
+# Leaf clock gates of revision 2, one in front of each SRAM's clock pin. The
+# RTL names the kit's ICGx2, whose drive gives a macro clock pin (25 fF)
+# 117 ps of slew at TT and 110 ps of delay at SS (RVT). The layout gives each
+# the ICGx8DC in LVT: about 28 ps of slew at TT and 36 ps of delay at SS on
+# that load, from the kit's tables (plan, section "Revision 2"). Each goes
+# on the free site nearest its macro's clock pin, this far out from the
+# macro's edge, in um.
+set leaf_gate_cell ICGx8DC_ASAP7_75t_L
+set leaf_gate_offset 1.5
+
 # Repair after the tree, in ps
 set setup_margin 5.0
 set hold_margin 5.0
@@ -92,6 +102,11 @@ set hold_margin 5.0
 # 6 ps, 1 ps above the target for the sign-off's own extraction.
 set eco_hold_margin 8.0
 set eco_hold_target 6.0
+
+# Revision 2's rounds after its threshold recovery repair setup to 15 ps.
+# With the 5 ps above, sign-off read -1.2 ps on the port path from
+# host_tx_valid[1] to host_tx_ready_q, where the flow read 8.4 ps.
+set recovered_setup_margin 15.0
 
 # Fill: decap and filler cells of every threshold, since a gap takes the
 # implant of its neighbours. The decaps, up to 22 sites wide, keep the count
