@@ -161,6 +161,104 @@ verdict sram_count [expr {[llength $macros] == 24}] "[llength $macros] SRAMs, 24
 verdict sram_placement [expr {[llength $macro_faults] == 0}] \
   "[expr {[llength $macro_faults] ? [lindex $macro_faults 0] : "all in the core, pins facing their channels, none overlapping"}]"
 
+# Leaf gates, where the design has them: clock gate cells whose output drives
+# SRAM clock pins alone
+set gate_masters [dict create]
+foreach lib_cell [get_lib_cells */*] {
+  if {[get_property $lib_cell is_clock_gate]} {
+    dict set gate_masters [get_name $lib_cell] 1
+  }
+}
+set leaf_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![dict exists $gate_masters [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+    }
+  }
+  set srams [lmap load $loads {expr {[[[$load getInst] getMaster] isBlock] && [[$load getMTerm] getSigType] eq "CLOCK" ? $load : [continue]}}]
+  if {[llength $srams] && [llength $srams] == [llength $loads]} {
+    dict set leaf_gates $inst $srams
+  }
+}
+
+# Hold each leaf gate beside its SRAM's clock pin, just outside the halo on
+# the side that the pin faces
+if {[dict size $leaf_gates]} {
+  set leaf_reach 5.0
+  set leaf_faults {}
+  set farthest 0.0
+  dict for {gate srams} $leaf_gates {
+    set name [$gate getName]
+    if {[[$gate getMaster] getName] ne $leaf_gate_cell} {
+      lappend leaf_faults "$name is [[$gate getMaster] getName], not $leaf_gate_cell"
+    }
+    if {[$gate getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend leaf_faults "$name is [$gate getPlacementStatus]"
+    }
+    set box [$gate getBBox]
+    foreach pin $srams {
+      set macro [$pin getInst]
+      set macro_box [$macro getBBox]
+      set pin_box [$pin getBBox]
+      if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set gap [expr {[um [$macro_box xMin]] - $macro_halo - [um [$box xMax]]}]
+      } else {
+        set gap [expr {[um [$box xMin]] - [um [$macro_box xMax]] - $macro_halo}]
+      }
+      set offset [expr {abs([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2.0 / $dbu}]
+      set farthest [expr {max($farthest, $gap, $offset)}]
+      if {$gap < 0.0} {
+        lappend leaf_faults "$name is not on the clock pin's side of [$macro getName], outside its halo"
+      } elseif {$gap > $leaf_reach || $offset > $leaf_reach} {
+        lappend leaf_faults [format "%s lies %.2f um out from the halo of %s and %.2f um off its clock pin's y" \
+          $name $gap [$macro getName] $offset]
+      }
+    }
+  }
+  foreach fault $leaf_faults {
+    puts "check floorplan: leaf gate fault: $fault"
+  }
+  verdict leaf_gates [expr {[llength $leaf_faults] == 0}] \
+    "[expr {[llength $leaf_faults] ? "[llength $leaf_faults] faults, first: [lindex $leaf_faults 0]" : "[dict size $leaf_gates] $leaf_gate_cell, fixed, at most [format %.2f $farthest] um from their SRAMs' halos and clock pins' y, at most $leaf_reach"}]"
+
+  # Drive every SRAM clock pin from its own leaf gate
+  set driver_faults {}
+  set clock_pins 0
+  foreach macro $macros {
+    foreach pin [$macro getITerms] {
+      if {[[$pin getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      incr clock_pins
+      set drivers {}
+      if {[$pin getNet] ne "NULL"} {
+        foreach iterm [[$pin getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+          }
+        }
+      }
+      set leaf [lmap driver $drivers {expr {[dict exists $leaf_gates $driver] ? $driver : [continue]}}]
+      if {[llength $drivers] != 1 || [llength $leaf] != 1} {
+        lappend driver_faults "[$macro getName]/[[$pin getMTerm] getName] has [llength $drivers] drivers, [llength $leaf] of them leaf gates"
+      } elseif {[llength [dict get $leaf_gates $leaf]] != 1} {
+        lappend driver_faults "[[lindex $leaf 0] getName] drives [llength [dict get $leaf_gates $leaf]] SRAM clock pins"
+      }
+    }
+  }
+  verdict sram_clock_gates [expr {[llength $driver_faults] == 0 && $clock_pins == [llength $macros]}] \
+    "[expr {[llength $driver_faults] ? "[llength $driver_faults] faults, first: [lindex $driver_faults 0]" : "$clock_pins SRAM clock pins of [llength $macros] SRAMs, each driven by a leaf gate of its own"}]"
+}
+
 # Pin sides by interface
 set pin_faults {}
 set clock_x ""

@@ -96,11 +96,15 @@ foreach clock {core_clk bcn_clk apb_pclk} {
   }
 }
 
-# Walk down from a pin through buffers and inverters. Return the tree cells
-# passed and the pins where the walk stops.
+# Walk down from a pin through buffers and inverters, and through the leaf
+# gates once they are known. Return the tree cells passed, the pins where the
+# walk stops and the leaf gates passed.
+set leaf_inputs [dict create]
 proc tree_below {start} {
+  global leaf_inputs
   set cells {}
   set ends {}
+  set gates {}
   set outputs [list $start]
   for {set index 0} {$index < [llength $outputs]} {incr index} {
     set net [get_nets -quiet -of_objects [lindex $outputs $index]]
@@ -113,17 +117,62 @@ proc tree_below {start} {
       if {$master ne "" && ([get_property $master is_buffer] || [get_property $master is_inverter])} {
         lappend cells [get_full_name $cell]
         lappend outputs [get_pins -of_objects $cell -filter "direction == output"]
+      } elseif {[dict size $leaf_inputs] && [dict exists $leaf_inputs [get_full_name $pin]]} {
+        lappend gates [get_full_name $cell]
+        lappend outputs [dict get $leaf_inputs [get_full_name $pin]]
       } else {
         lappend ends $pin
       }
     }
   }
-  return [list $cells $ends]
+  return [list $cells $ends $gates]
 }
 
 # Return the early and late rising arrival at a pin in ps
 proc arrivals {pin} {
   return [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
+# Find the leaf gates: clock gate cells whose output reaches SRAM clock pins
+# and nothing else. Their SRAMs are then measured at the macro pins.
+set gate_masters [dict create]
+foreach lib_cell [get_lib_cells */*] {
+  if {[get_property $lib_cell is_clock_gate]} {
+    dict set gate_masters [get_name $lib_cell] 1
+  }
+}
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {![dict exists $gate_masters [[$inst getMaster] getName]]} {
+    continue
+  }
+  set cell [sta::db_to_sta_inst $inst]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  lassign [tree_below $output] - ends
+  set srams {}
+  foreach pin $ends {
+    set pin_name [get_full_name $pin]
+    if {[dict exists $clock_pins $pin_name] && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend srams $pin
+    }
+  }
+  if {![llength $srams] || [llength $srams] != [llength $ends]} {
+    continue
+  }
+  set input [get_pins -of_objects $cell -filter "direction == input && is_clock"]
+  set enable [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  if {[llength $input] != 1 || [llength $enable] != 1} {
+    lappend faults "leaf gate [get_full_name $cell] has [llength $input] clock and [llength $enable] enable pins"
+    continue
+  }
+  lappend leaf_gates [list [get_full_name $cell] $input $output $enable $srams]
+}
+foreach entry $leaf_gates {
+  lassign $entry - input output
+  dict set leaf_inputs [get_full_name $input] $output
+}
+if {[llength $leaf_gates]} {
+  progress "[llength $leaf_gates] leaf gates in front of SRAM clock pins"
 }
 
 # Trace each tap's tree, and read the trunk arrival with the 5% derates
@@ -133,6 +182,7 @@ set trunk [dict create]
 set sinks [dict create]
 set tree_cells [dict create]
 set reached [dict create]
+set leaf_regions [dict create]
 foreach {region name input output} $taps {
   set input_pin [get_pins -quiet "$name/$input"]
   set output_pin [get_pins -quiet "$name/$output"]
@@ -141,8 +191,11 @@ foreach {region name input output} $taps {
     continue
   }
   dict set trunk $region [list $name $input_pin [arrivals $input_pin]]
-  lassign [tree_below $output_pin] cells ends
+  lassign [tree_below $output_pin] cells ends gates
   dict set tree_cells $region [llength $cells]
+  foreach gate $gates {
+    dict set leaf_regions $gate $region
+  }
   set pins {}
   set strays {}
   foreach pin $ends {
@@ -180,6 +233,27 @@ foreach inst [$block getInsts] {
   incr sram_count [[$inst getMaster] isBlock]
 }
 
+# Place each leaf gate under a tap, and every SRAM behind a leaf gate
+if {[llength $leaf_gates]} {
+  set gated [dict create]
+  foreach entry $leaf_gates {
+    lassign $entry gate - - - srams
+    if {![dict exists $leaf_regions $gate]} {
+      lappend faults "leaf gate $gate is under no tap"
+    }
+    foreach pin $srams {
+      dict set gated [get_full_name $pin] $gate
+    }
+  }
+  dict for {region pins} $sinks {
+    foreach pin $pins {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] && ![dict exists $gated [get_full_name $pin]]} {
+        lappend faults "SRAM clock pin [get_full_name $pin] in $region has no leaf gate"
+      }
+    }
+  }
+}
+
 # Read the arrivals and slew of every pin, first with the derates
 proc read_pins {pins} {
   global faults
@@ -204,6 +278,29 @@ foreach clock {bcn_clk apb_pclk} {
   dict set other_pins $clock [all_registers -clock $clock -clock_pins]
   dict set derated $clock [read_pins [dict get $other_pins $clock]]
 }
+
+# Read each leaf gate's clock arrival and delay, and the arrivals and slew at
+# its SRAM clock pins
+proc read_leaf_gates {} {
+  global leaf_gates faults
+  set values {}
+  foreach entry $leaf_gates {
+    lassign $entry gate input output - srams
+    set arrival [get_property $input arrival_max_rise]
+    set gated [get_property $output arrival_max_rise]
+    if {![string is double -strict $arrival] || ![string is double -strict $gated]} {
+      lappend faults "no clock arrival through leaf gate $gate"
+      continue
+    }
+    foreach pin $srams {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      lappend values [list $gate [get_full_name [get_cells -of_objects $pin]] $arrival [expr {$gated - $arrival}] \
+        {*}[arrivals $pin] $slew]
+    }
+  }
+  return $values
+}
+set leaf_derated [read_leaf_gates]
 
 # Time the gate enables of one mode: setup and hold from the control-region
 # flop that drives each gate, and the worst register path to the enable pin
@@ -252,6 +349,50 @@ if {$corner in {SS FF}} {
   set enables [enable_rows func]
 }
 
+# Time each leaf gate's enable in one mode: the worst setup and hold path to
+# its enable pin, from wherever it starts. The TX gates are named as they go.
+proc start_name {path} {
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} {
+    return [get_full_name $start]
+  }
+  return [get_full_name [get_cells -of_objects $start]]
+}
+proc leaf_enable_rows {mode} {
+  global leaf_gates faults
+  set rows {}
+  foreach entry $leaf_gates {
+    lassign $entry gate - - enable
+    set row [list $gate $mode]
+    foreach side {max min} {
+      set paths [find_timing_paths -to $enable -path_delay $side]
+      if {![llength $paths]} {
+        lappend faults "$mode: no timed $side path to leaf gate $gate/ENA"
+        lappend row "" ""
+      } else {
+        lappend row [get_property [lindex $paths 0] slack] [start_name [lindex $paths 0]]
+      }
+    }
+    lappend rows $row
+    if {[regexp {\.u_tx\.} $gate]} {
+      progress [format "%s leaf %s enable setup %s ps, hold %s ps" $mode $gate \
+        {*}[lmap value [list [lindex $row 2] [lindex $row 4]] {expr {$value eq "" ? "none" : [format %.1f $value]}}]]
+    }
+  }
+  foreach {column side} {2 setup 4 hold} {
+    set timed [lsearch -all -inline -not -index $column $rows {}]
+    if {[llength $timed]} {
+      set worst [lindex [lsort -real -index $column $timed] 0]
+      progress [format "%s leaf gates: worst enable %s %.1f ps at %s" $mode $side [lindex $worst $column] [lindex $worst 0]]
+    }
+  }
+  return $rows
+}
+set leaf_enables {}
+if {[llength $leaf_gates] && $corner in {SS FF}} {
+  set leaf_enables [leaf_enable_rows func]
+}
+
 # Read the arrivals again without the derates, which the targets are held on
 unset_timing_derate
 set nominal [dict create]
@@ -265,6 +406,7 @@ dict for {region entry} $trunk {
   lassign $entry name pin
   dict set trunk $region [linsert $entry end [arrivals $pin]]
 }
+set leaf_nominal [read_leaf_gates]
 
 # Reduce a group of pins to its figures: count, SRAMs, earliest and latest
 # late arrival without derates, worst slew, the earliest early and latest
@@ -340,12 +482,51 @@ foreach clock {bcn_clk apb_pclk} {
   lappend other_rows [list $clock {*}[spread [dict get $nominal $clock] [dict get $derated $clock]]]
 }
 
+# Hold the slew at every SRAM clock pin to sign-off's clock pin limit, at TT
+# where sign-off applies it, once the SRAMs have leaf gates
+set sram_slew_max 60.0
+set slew_held [expr {$corner eq "TT" && [llength $leaf_gates]}]
+if {$slew_held} {
+  set sram_pins 0
+  dict for {region values} $nominal {
+    foreach entry $values {
+      lassign $entry pin_name - - slew macro
+      if {$macro == 1} {
+        incr sram_pins
+        if {$slew > $sram_slew_max} {
+          lappend misses "slew [format %.1f $slew] ps at SRAM clock pin $pin_name, over $sram_slew_max"
+        }
+      }
+    }
+  }
+  progress "SRAM clock pin slew held at $sram_slew_max ps on $sram_pins pins"
+}
+
+# Pair the leaf gates' figures without and with the derates
+set leaf_rows {}
+foreach plain $leaf_nominal {
+  lassign $plain gate sram arrival delay - insertion slew
+  set match [lsearch -inline -exact -index 1 $leaf_derated $sram]
+  if {$match eq ""} {
+    lappend faults "no derated arrival through leaf gate $gate"
+    continue
+  }
+  lassign $match - - arrival_derated delay_derated early_derated late_derated slew_derated
+  set region [expr {[dict exists $leaf_regions $gate] ? [dict get $leaf_regions $gate] : "none"}]
+  lappend leaf_rows [list $region $gate $sram $arrival $delay $insertion $slew \
+    $arrival_derated $delay_derated $early_derated $late_derated $slew_derated \
+    [expr {!$slew_held ? "not held" : $slew <= $sram_slew_max ? "yes" : "no"}]]
+}
+
 # Time the enables in scan mode last, because its constraints replace the
 # functional ones
 if {$corner in {SS FF}} {
   read_sdc -mode scan constraints/scan.sdc
   set_propagated_clock [all_clocks]
   set enables [concat $enables [enable_rows scan]]
+  if {[llength $leaf_gates]} {
+    set leaf_enables [concat $leaf_enables [leaf_enable_rows scan]]
+  }
 }
 
 # Write the plain text tables of this corner
@@ -416,6 +597,39 @@ if {[llength $enables]} {
   }
   puts $out $rule
 }
+if {[llength $leaf_rows]} {
+  puts $out ""
+  puts $out "Leaf gates in front of the SRAM clock pins (ps)"
+  set rule [string repeat - 178]
+  puts $out $rule
+  puts $out [format "%-7s %-48s %-36s %7s %6s %9s %5s %9s %7s %10s %10s %7s  %s" Region "Leaf gate" SRAM Arrival Delay Insertion Slew \
+    D.arrival D.delay D.earliest D.latest D.slew "Slew at most $sram_slew_max at TT"]
+  puts $out $rule
+  foreach row $leaf_rows {
+    puts $out [format "%-7s %-48s %-36s %7.1f %6.1f %9.1f %5.1f %9.1f %7.1f %10.1f %10.1f %7.1f  %s" {*}$row]
+  }
+  puts $out $rule
+  puts $out ""
+  puts $out "Arrival is at the leaf gate's clock pin, delay from there to its gated clock, insertion and slew at the SRAM's\
+    clock pin, all late and without derates. The derated (D.) columns take the late arrival at 1.05 for the gate, and\
+    the early arrival at 0.95 and the late arrival at 1.05 at the SRAM clock pin."
+}
+if {[llength $leaf_enables]} {
+  puts $out ""
+  puts $out "Leaf gate enable slack with the derates (ps)"
+  set rule [string repeat - 174]
+  puts $out $rule
+  puts $out [format "%-7s %-48s %-5s %7s  %-48s %7s  %s" Region "Leaf gate" Mode Setup "Worst setup from" Hold "Worst hold from"]
+  puts $out $rule
+  foreach row $leaf_enables {
+    lassign $row gate mode setup setup_start hold hold_start
+    set region [expr {[dict exists $leaf_regions $gate] ? [dict get $leaf_regions $gate] : "none"}]
+    puts $out [format "%-7s %-48s %-5s %7s  %-48s %7s  %s" $region $gate $mode \
+      [expr {$setup eq "" ? "none" : [format %.1f $setup]}] $setup_start \
+      [expr {$hold eq "" ? "none" : [format %.1f $hold]}] $hold_start]
+  }
+  puts $out $rule
+}
 puts $out ""
 foreach fault $faults {
   puts $out "Fault: $fault"
@@ -423,7 +637,11 @@ foreach fault $faults {
 foreach miss $misses {
   puts $out "Miss: $miss"
 }
-puts $out "Corner $corner: [llength $faults] faults, [llength $misses] misses[expr {$held ? "" : ", targets not held at this corner"}]"
+if {$slew_held} {
+  puts $out "Corner $corner: [llength $faults] faults, [llength $misses] misses, SRAM clock pin slew held, other targets not held at this corner"
+} else {
+  puts $out "Corner $corner: [llength $faults] faults, [llength $misses] misses[expr {$held ? "" : ", targets not held at this corner"}]"
+}
 puts $out ""
 close $out
 
@@ -464,6 +682,20 @@ if {$excerpt_file ne "" && $domain ne "" && ![llength $faults]} {
     if {$mode eq "func"} {
       list_row $out [list $region "``$flop``" [format %.1f $setup] [format %.1f $hold] \
         "[format %.1f $worst], from ``$start``"]
+    }
+  }
+  if {[llength $leaf_rows]} {
+    puts $out ""
+    puts $out ".. list-table::"
+    puts $out "   :header-rows: 1"
+    puts $out ""
+    list_row $out {Region SRAM "Gate delay (ps)" "Insertion (ps)" "Insertion, derated (ps)" "Enable setup slack (ps)" \
+      "Enable hold slack (ps)"}
+    foreach row $leaf_rows {
+      lassign $row region gate sram - delay insertion - - - early_derated late_derated
+      lassign [lsearch -inline -exact -index 0 [lsearch -all -inline -index 1 $leaf_enables func] $gate] - - setup - hold
+      list_row $out [list $region "``$sram``" [format %.1f $delay] [format %.1f $insertion] [range $early_derated $late_derated] \
+        [format %.1f $setup] [format %.1f $hold]]
     }
   }
   close $out
