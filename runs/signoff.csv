@@ -44,3 +44,18 @@ finfoot_ssc_eco2,setup_slack_ns,0.010313
 finfoot_ssc_eco2,synth_cells,64101
 finfoot_ssc_eco2,timed_endpoints,68170
 finfoot_ssc_eco2,wire_length_um,630250
+finfoot_ssc_rev2,bench_payload_words_per_slot,227
+finfoot_ssc_rev2,bench_servo_latency_cycles,7
+finfoot_ssc_rev2,cell_area_um2,11713.1
+finfoot_ssc_rev2,core_area_um2,43002.3
+finfoot_ssc_rev2,die_area_um2,43990
+finfoot_ssc_rev2,excepted_endpoints,9710
+finfoot_ssc_rev2,exceptions,32
+finfoot_ssc_rev2,hold_slack_ns,0.01136
+finfoot_ssc_rev2,max_delays_ns,13.9111
+finfoot_ssc_rev2,period_ns,0.711111
+finfoot_ssc_rev2,power_mw,104.016
+finfoot_ssc_rev2,setup_slack_ns,0.008929
+finfoot_ssc_rev2,synth_cells,64452
+finfoot_ssc_rev2,timed_endpoints,68215
+finfoot_ssc_rev2,wire_length_um,604191
