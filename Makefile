@@ -29,14 +29,16 @@ SIM_MODELS := tb/models/kit_cells.sv $(MODEL_FILES)
 lint: models
 	verilator --lint-only -Wall -Wno-fatal -Irtl $(RTL_FILES) $(SIM_MODELS) --top-module $(TOP)
 
-# Sign-off of the three releases: 1.0 built to GDS, 1.1 built as an ECO on
-# it and 1.2 as a power recovery on 1.1, each with its hand-off views, its
-# whole sign-off run and every own check on its layout. Each step runs even
+# Sign-off of the four releases: 1.0 built to GDS, 1.1 built as an ECO on
+# it, 1.2 as a power recovery on 1.1 and 2.0 (revision 2) laid out anew from
+# its RTL, each with its hand-off views, its whole sign-off run and every own
+# check on its layout. Each step runs even
 # after a failure, and the target fails unless all of them pass and every
 # verdict is PASS.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/full_eco1
 SIGNOFF_ECO2_OUT ?= $(BUILD)/signoff/full_eco2
+SIGNOFF_REV2_OUT ?= $(BUILD)/signoff/full_rev2
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-report utilization slvt-share check-floorplan check-scan scan-shift xcheck equiv
@@ -49,6 +51,8 @@ ECO_CHECK_ARGS = BUILD=$(BUILD)/eco RTL_DIR=$(BUILD)/eco/src/rtl PLACED_DB=$(BUI
 ECO2_CHECK_ARGS = BUILD=$(BUILD)/eco2 RTL_DIR=$(BUILD)/eco/src/rtl PLACED_DB=$(BUILD)/eco2/pnr/6_power.odb \
   CHECK_DB=$(BUILD)/eco2/pnr/6_power.odb SYNTH_SCRIPT=tools/eco_synth.tcl SYNTH_LIKE=$(BUILD)/eco/base/choices.txt \
   SYNTH_REFERENCE=$(BUILD)/eco/synth/finfoot_ssc.v
+REV2_CHECK_ARGS = BUILD=$(BUILD)/rev2 RTL_DIR=$(BUILD)/rev2/src/rtl
+REV2_OWN_CHECKS := rev2-clock-check rev2-clock-check-netlist-poppy
 
 # Arguments: label, handoff target, configuration, out folder, make arguments
 # for the own checks
@@ -69,8 +73,8 @@ define signoff_release
 	done
 endef
 
-signoff: gds eco eco2
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_ECO_OUT)) $(dir $(SIGNOFF_ECO2_OUT))
+signoff: gds eco eco2 rev2
+	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_ECO_OUT)) $(dir $(SIGNOFF_ECO2_OUT)) $(dir $(SIGNOFF_REV2_OUT))
 	@status=0; results=""; \
 	$(call signoff_release,1.0,handoff,signoff/$(TOP).toml,$(SIGNOFF_OUT),); \
 	$(call signoff_release,1.1,eco-handoff,signoff/$(TOP)_eco1.toml,$(SIGNOFF_ECO_OUT),$(ECO_CHECK_ARGS)); \
@@ -78,6 +82,12 @@ signoff: gds eco eco2
 	echo "signoff 1.2: own check equiv-netlist against release 1.1's netlist"; \
 	if $(MAKE) --no-print-directory $(ECO2_CHECK_ARGS) equiv-netlist EQUIV_GOLDEN=$(BUILD)/eco/pnr/final.v; \
 	then results="$$results\n1.2 equiv-netlist: PASS"; else results="$$results\n1.2 equiv-netlist: FAIL"; status=1; fi; \
+	$(call signoff_release,2.0,rev2-handoff,signoff/$(TOP)_rev2.toml,$(SIGNOFF_REV2_OUT),$(REV2_CHECK_ARGS)); \
+	for check in $(REV2_OWN_CHECKS); do \
+	  echo "signoff 2.0: own check $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then results="$$results\n2.0 $$check: PASS"; \
+	  else results="$$results\n2.0 $$check: FAIL"; status=1; fi; \
+	done; \
 	echo "== make signoff summary"; printf "$$results\n" | sed '/^$$/d'; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS"; else echo "MAKE SIGNOFF FAIL"; fi; \
 	exit $$status
