@@ -178,6 +178,48 @@ copies the LEF, both Liberty files and the clock-tree report into
 ``handoff/1.2/``, where the release 1.2 sign-off compares them with a fresh
 build.
 
+Release 2.0
+-----------
+
+Release 2.0 is revision 2: each SRAM's clock passes through a leaf clock
+gate of its own, enabled by the SRAM's access enable, and the block is laid
+out again from its RTL (Finfoot-SSC plan, section Revision 2). For
+integration the following changed:
+
+- The clock structure inside the block. The trunk, the five regional gates
+  and the taps are placed as before, and 24 leaf gates (ICGx8DC) now stand
+  in front of the SRAM clock pins, below the regional gates. The
+  clock-tree report (``handoff/2.0/finfoot_ssc_clock.rpt``) lists them
+  apart, with each gate's delay, the insertion and the slew at every SRAM
+  clock pin.
+- The timing models (``handoff/2.0/finfoot_ssc_ss.lib`` and ``_ff.lib``)
+  and the netlist, SPEF and GDS, which come from the new layout. Take the
+  2.0 Liberty files with the 2.0 GDS.
+- The scan chains keep their 22 ports, but they are stitched again by
+  location on the new placement, so the flops' order in each chain is new.
+- Power at TT over the workload falls by about 15.7 mW, because an SRAM's
+  clock pin no longer toggles on cycles without an access. The SRAMs'
+  figures rest on their typical views.
+
+The function, the registers and the ID (``8'h02``, as releases 1.1 and
+1.2), the modes, the constraints and port budgets, the reset lengths, the
+outline, keep-out, ports, pin shapes and places, pin order and supply pins
+did not change: the whole sign-off of release 2.0 holds
+ports, pins, pin order and outline to release 1.2's database in its
+``frozen`` check, so release 2.0 replaces release 1.2 in the chip without a
+change there. In scan shift ``test_mode`` holds every leaf gate open, as it
+holds the regional gates.
+
+The views of release 2.0 are built from its database by::
+
+    make rev2
+    make rev2-handoff
+
+which write them to ``build/rev2/handoff/``. ``make rev2-handoff-release``
+copies the LEF, both Liberty files and the clock-tree report into
+``handoff/2.0/``, where the release 2.0 sign-off compares them with a fresh
+build.
+
 Outline and keep-out
 --------------------
 

@@ -26,3 +26,9 @@ eco1-repair,eco repair,265 x 166,12.6,0.0,10.3,0,0,,,,,Lane gate hold as a funct
 eco1-signoff,signoff,265 x 166,10.1,0.0,9.9,0,0,26058,61.8,64101,,Lane gate hold as a functional ECO
 eco2-power,eco power,265 x 166,9.4,0.0,10.3,0,0,26053,61.8,64101,2.4,Power recovery of release 1.2
 eco2-signoff,signoff,265 x 166,10.3,0.0,9.9,0,0,26053,61.8,64101,2.4,Power recovery of release 1.2
+rev2-place,placement,265 x 166,15.7,0.0,17.6,,,25510,60.5,,3.1,Revision 2 layout
+rev2-cts,cts,265 x 166,19.8,0.0,5.0,,,25879,,,,Revision 2 layout
+rev2-route,routing,265 x 166,2.5,0.0,4.9,0,0,,,,,Revision 2 layout
+rev2-eco,eco,265 x 166,8.4,0.0,10.5,0,0,,,,,Revision 2 layout
+rev2-finish,finish,265 x 166,15.2,0.0,11.7,0,0,26056,61.8,,1.7,Revision 2 layout
+rev2-signoff,signoff,265 x 166,8.9,0.0,11.4,0,0,26056,61.8,64452,1.7,Revision 2 layout
