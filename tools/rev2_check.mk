@@ -22,7 +22,7 @@ SRAM_CLOCK_CELLS = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,$
 SRAM_CLOCK_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
   -I$(REV2_SOURCE)/tb -I$(SRAM_CLOCK_RTL_DIR) --top-module $(BENCH_TOP) -o sim -j $(SRAM_CLOCK_THREADS)
 
-.PHONY: rev2-clock-check rev2-clock-check-poppy rev2-clock-check-netlist rev2-clock-check-netlist-poppy \
+.PHONY: rev2-clock-check rev2-clock-check-4state rev2-clock-check-netlist-2state rev2-clock-check-netlist \
   rev2-clock-check-models
 
 rev2-clock-check-models:
@@ -100,12 +100,12 @@ rev2-clock-check:
 	$(call sram_clock_runs,$(SRAM_CLOCK_DIR)/rtl,$$folder/verilator/sim +verilator+quiet,$(BENCH_VERILATOR_START_reset_all))
 
 # RTL in four states
-rev2-clock-check-poppy:
+rev2-clock-check-4state:
 	$(call sram_clock_inputs,$(SRAM_CLOCK_RTL_DIR)/ssc_sram_256x32.sv $(SRAM_CLOCK_RTL_DIR)/ssc_sram_256x64.sv $(SRAM_CLOCK_BENCH))
 	@$(MAKE) --no-print-directory $(SRAM_CLOCK_DIR)/rtl/files.f
-	@mkdir -p $(SRAM_CLOCK_DIR)/poppy
-	@sed 's|^\([^/]\)|$(CURDIR)/\1|' $(SRAM_CLOCK_DIR)/rtl/files.f > $(SRAM_CLOCK_DIR)/poppy/files.f
-	$(call sram_clock_runs,$(SRAM_CLOCK_DIR)/poppy,poppy sim -f $$folder/files.f -I$(CURDIR)/$(REV2_SOURCE)/tb \
+	@mkdir -p $(SRAM_CLOCK_DIR)/rtl_4state
+	@sed 's|^\([^/]\)|$(CURDIR)/\1|' $(SRAM_CLOCK_DIR)/rtl/files.f > $(SRAM_CLOCK_DIR)/rtl_4state/files.f
+	$(call sram_clock_runs,$(SRAM_CLOCK_DIR)/rtl_4state,poppy sim -f $$folder/files.f -I$(CURDIR)/$(REV2_SOURCE)/tb \
 	  -I$(CURDIR)/$(SRAM_CLOCK_RTL_DIR) --top $(BENCH_TOP) --seed 1 --threads 1,$(BENCH_POPPY_START_reset_all))
 
 # Final netlist in Verilator, with one check for each macro bound into the
@@ -129,16 +129,16 @@ $(SRAM_CLOCK_DIR)/netlist/verilator/sim: $(SRAM_CLOCK_DIR)/netlist/files.f
 	@$(SRAM_CLOCK_VERILATOR) --output-split-cfuncs 2000 -Mdir $(dir $@) -f $< > $(SRAM_CLOCK_DIR)/netlist/verilator.log 2>&1 \
 	  || { tail -20 $(SRAM_CLOCK_DIR)/netlist/verilator.log; echo "REV2 CLOCK CHECK FAIL"; exit 1; }
 
-rev2-clock-check-netlist:
+rev2-clock-check-netlist-2state:
 	$(call sram_clock_inputs,$(SRAM_CLOCK_NETLIST) $(SRAM_CLOCK_BENCH))
 	@$(MAKE) --no-print-directory $(SRAM_CLOCK_DIR)/netlist/verilator/sim
 	$(call sram_clock_runs,$(SRAM_CLOCK_DIR)/netlist,$$folder/verilator/sim +verilator+quiet,$(BENCH_VERILATOR_START_reset_all))
 
 # Final netlist in four states, from unknown flops and latches
-rev2-clock-check-netlist-poppy:
+rev2-clock-check-netlist:
 	$(call sram_clock_inputs,$(SRAM_CLOCK_NETLIST) $(SRAM_CLOCK_BENCH))
 	@$(MAKE) --no-print-directory $(SRAM_CLOCK_DIR)/netlist/files.f
-	@mkdir -p $(SRAM_CLOCK_DIR)/netlist_poppy
-	@sed 's|^\([^/]\)|$(CURDIR)/\1|' $(SRAM_CLOCK_DIR)/netlist/files.f > $(SRAM_CLOCK_DIR)/netlist_poppy/files.f
-	$(call sram_clock_runs,$(SRAM_CLOCK_DIR)/netlist_poppy,poppy sim -f $$folder/files.f -I$(CURDIR)/$(REV2_SOURCE)/tb \
+	@mkdir -p $(SRAM_CLOCK_DIR)/netlist_4state
+	@sed 's|^\([^/]\)|$(CURDIR)/\1|' $(SRAM_CLOCK_DIR)/netlist/files.f > $(SRAM_CLOCK_DIR)/netlist_4state/files.f
+	$(call sram_clock_runs,$(SRAM_CLOCK_DIR)/netlist_4state,poppy sim -f $$folder/files.f -I$(CURDIR)/$(REV2_SOURCE)/tb \
 	  -nospecify --top $(BENCH_TOP) --seed 1 --threads 1,$(BENCH_POPPY_START_reset_all))
