@@ -52,7 +52,7 @@ ECO2_CHECK_ARGS = BUILD=$(BUILD)/eco2 RTL_DIR=$(BUILD)/eco/src/rtl PLACED_DB=$(B
   CHECK_DB=$(BUILD)/eco2/pnr/6_power.odb SYNTH_SCRIPT=tools/eco_synth.tcl SYNTH_LIKE=$(BUILD)/eco/base/choices.txt \
   SYNTH_REFERENCE=$(BUILD)/eco/synth/finfoot_ssc.v
 REV2_CHECK_ARGS = BUILD=$(BUILD)/rev2 RTL_DIR=$(BUILD)/rev2/src/rtl
-REV2_OWN_CHECKS := rev2-clock-check rev2-clock-check-netlist-poppy
+REV2_OWN_CHECKS := rev2-clock-check rev2-clock-check-netlist
 
 # Arguments: label, handoff target, configuration, out folder, make arguments
 # for the own checks
