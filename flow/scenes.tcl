@@ -20,11 +20,11 @@ foreach view [lrange [corner_views FF] 0 end-2] {
 # Read both modes' constraints. The functional mode leaves the test controls
 # free, as flow/timing.tcl does, so that shift paths are repaired too.
 proc read_constraints {} {
-  read_sdc -mode func constraints/func.sdc
+  read_sdc -mode func $::sdc_dir/func.sdc
   set_mode func
   unset_case_analysis [get_ports test_mode]
   unset_case_analysis [get_ports scan_en]
-  read_sdc -mode scan constraints/scan.sdc
+  read_sdc -mode scan $::sdc_dir/scan.sdc
 }
 read_constraints
 

@@ -2,6 +2,10 @@
 
 # Design
 set design finfoot_ssc
+
+# Folder of the two modes' constraints: the project's own, or a speed
+# grade's copy with its core period
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set lanes 4
 
 # Floorplan: die and core in um, sized by a trial route for 62% utilization

@@ -1,6 +1,6 @@
 # Timing setup for the layout steps
 
-read_sdc constraints/func.sdc
+read_sdc $::sdc_dir/func.sdc
 
 # Free the test controls, so that shift paths and the scan enable tree are
 # repaired too; sign-off holds them by case analysis in each mode

@@ -78,7 +78,7 @@ progress "[expr {[info exists unannotated] ? $unannotated : "?"}] drivers withou
 
 # Read the functional constraints, with port budgets counted from the tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
 
 # Name the taps: the matched stage of the ungated branch and the five
@@ -521,7 +521,7 @@ foreach plain $leaf_nominal {
 # Time the enables in scan mode last, because its constraints replace the
 # functional ones
 if {$corner in {SS FF}} {
-  read_sdc -mode scan constraints/scan.sdc
+  read_sdc -mode scan $::sdc_dir/scan.sdc
   set_propagated_clock [all_clocks]
   set enables [concat $enables [enable_rows scan]]
   if {[llength $leaf_gates]} {

@@ -1,14 +1,17 @@
 # Hand-off constraints, first pass
 
 source scripts/handoff_corner.tcl
+
+# Folder of the two modes' constraints, as in flow/settings.tcl
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
 set mode $::env(HANDOFF_MODE)
 set stem $work_dir/${mode}_${corner}
 
 # Read the mode's constraints as sign-off does, behind the built tree
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
-puts "handoff sdc: constraints/$mode.sdc read at $corner"
+puts "handoff sdc: $::sdc_dir/$mode.sdc read at $corner"
 write_port_slacks $stem.original.txt
 
 # Write them out, port delays still on their reference pins
@@ -37,7 +40,7 @@ proc reference_arrival {pin clock} {
 set reference_pattern {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$}
 set draft [open $stem.draft.sdc w]
 puts $draft "# Finfoot-SSC $mode mode at [string toupper $corner], port budgets resolved on the routed clock"
-puts $draft "# Written by scripts/handoff_sdc.tcl and scripts/handoff_sdc_credit.tcl from $database and constraints/$mode.sdc"
+puts $draft "# Written by scripts/handoff_sdc.tcl and scripts/handoff_sdc_credit.tcl from $database and $::sdc_dir/$mode.sdc"
 set delays [open $stem.delays.txt w]
 set resolved 0
 foreach line $lines {
