@@ -107,6 +107,20 @@ $(CELL_MODEL_DIR)/%.v:
 	test -f "$$source" || { echo "cell models: no RVT model of $$group"; exit 1; }; \
 	sed -E "s/^(module [A-Za-z0-9_]+_ASAP7_75t_)R\b/\1$$vt/" $$source > $@
 
+# Two-state copies of the sequential models for Verilator, with the flops and
+# latches of scripts/two_state_cells.sv in place of the kit's UDPs. Verilator
+# runs a UDP flop as blocking code ahead of the clocked processes of its time
+# step, so in a zero-delay netlist an SRAM model behind a clock gate sampled
+# its inputs after their flops had changed.
+TWO_STATE_CELLS := scripts/two_state_cells.sv
+CELL_MODELS_2STATE := $(filter-out $(CELL_MODEL_DIR)/SEQ_%,$(CELL_MODELS)) \
+  $(foreach vt,R L SL,$(CELL_MODEL_DIR)/two_state/SEQ_$(vt).v)
+
+$(CELL_MODEL_DIR)/two_state/SEQ_%.v: $(CELL_MODEL_DIR)/SEQ_%.v
+	@mkdir -p $(dir $@)
+	@sed -E -e '/^\s*altos_dff(_sr)?_err /d' -e 's/^(\s*)altos_(dff|dff_sr_0|latch) \(/\1two_state_\2 u_\2 (/' $< > $@
+	@! grep -qE '^\s*altos_' $@ || { echo "cell models: a UDP is left in $@"; rm -f $@; exit 1; }
+
 SIMULATION_LINES = '^(xcheck|XCHECK|scan shift|SCAN SHIFT)|[Ee]rror|FATAL'
 
 # Four-state reset check on the RTL and on the netlist of the last database
@@ -147,7 +161,7 @@ equiv: checks-netlist
 	@mkdir -p $(CHECKS_DIR)/equiv
 	@set -e; run=$$(readlink -f $(CHECKS_DIR)/equiv); rm -rf $$run/in $$run/synth $$run/proof.*; mkdir -p $$run/in/lib $$run/synth; \
 	echo "equiv: synthesis with stages in $$run/synth"; \
-	SYNTH_RTL='$(SYNTH_RTL)' SYNTH_PARAMETERS='$(if $(SCAN_CHAINS),SCAN_CHAINS=$(SCAN_CHAINS))' SYNTH_SDC=constraints/func.sdc \
+	SYNTH_RTL='$(SYNTH_RTL)' SYNTH_PARAMETERS='$(if $(SCAN_CHAINS),SCAN_CHAINS=$(SCAN_CHAINS))' SYNTH_SDC=$(SDC_DIR)/func.sdc \
 	  SYNTH_NETLIST=$$run/synth/finfoot_ssc.v SYNTH_REPORTS=$$run/synth THREADS=$(CHECKS_THREADS) \
 	  $(if $(SYNTH_LIKE),SYNTH_LIKE=$(abspath $(SYNTH_LIKE))) $(SYNTHESIS) $(SYNTH_SCRIPT) > $$run/synth/log 2>&1 || { echo "equiv: synthesis failed, see $$run/synth/log"; echo "EQUIV FAIL"; exit 1; }; \
 	cmp -s $$run/synth/finfoot_ssc.v $(SYNTH_REFERENCE) || \

@@ -5,6 +5,8 @@ SYNTHESIS ?= gatesyn
 LAYOUT ?= laypnr
 RTL_DIR ?= rtl
 SCAN_CHAINS ?=
+# Folder of the modes' constraints; a speed grade passes its own copy
+SDC_DIR ?= constraints
 
 FLOW_DIR := $(BUILD)/flow
 SYNTH_DIR := $(BUILD)/synth
@@ -14,7 +16,7 @@ LOG_DIR := $(FLOW_DIR)/logs
 SYNTH_RTL := $(RTL_DIR)/ssc_pkg.sv $(filter-out $(RTL_DIR)/ssc_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SIGNOFF_SDC_PROCS := /opt/signoff/sdc.tcl
 
-export PLATFORM_DIR THREADS
+export PLATFORM_DIR THREADS SDC_DIR
 
 .PHONY: synth floorplan scan pdn place cts route repair finish gds picture check-floorplan
 
@@ -42,11 +44,11 @@ endef
 SYNTH_NETLIST := $(SYNTH_DIR)/finfoot_ssc.v
 SYNTH_SCRIPT ?= tools/synth.tcl
 SYNTH_LIKE ?=
-SYNTH_INPUTS := $(SYNTH_SCRIPT) constraints/func.sdc $(SIGNOFF_SDC_PROCS) $(SYNTH_RTL) $(SYNTH_LIKE)
+SYNTH_INPUTS := $(SYNTH_SCRIPT) $(SDC_DIR)/func.sdc $(SIGNOFF_SDC_PROCS) $(SYNTH_RTL) $(SYNTH_LIKE)
 
 synth:
 	$(call run_stage,synth,$(SYNTH_INPUTS),$(SYNTH_NETLIST),\
-	  SYNTH_RTL='$(SYNTH_RTL)' SYNTH_PARAMETERS='$(if $(SCAN_CHAINS),SCAN_CHAINS=$(SCAN_CHAINS))' SYNTH_SDC=constraints/func.sdc SYNTH_NETLIST=$(SYNTH_NETLIST) \
+	  SYNTH_RTL='$(SYNTH_RTL)' SYNTH_PARAMETERS='$(if $(SCAN_CHAINS),SCAN_CHAINS=$(SCAN_CHAINS))' SYNTH_SDC=$(SDC_DIR)/func.sdc SYNTH_NETLIST=$(SYNTH_NETLIST) \
 	  SYNTH_REPORTS=$(SYNTH_DIR) $(if $(SYNTH_LIKE),SYNTH_LIKE=$(SYNTH_LIKE) )$(SYNTHESIS) $(SYNTH_SCRIPT))
 
 # Layout stages, one laypnr session each
@@ -66,7 +68,7 @@ pdn: scan
 	$(call run_stage,pdn,$(FLOW_COMMON) flow/pdn.tcl $(PNR_DIR)/2_scan.odb,\
 	  $(PNR_DIR)/3_pdn.odb,$(LAYOUT_RUN) flow/pdn.tcl)
 
-PLACE_SCRIPTS := flow/place.tcl flow/timing.tcl flow/regions.tcl flow/clock_gates.tcl flow/scan_stitch.tcl constraints/func.sdc
+PLACE_SCRIPTS := flow/place.tcl flow/timing.tcl flow/regions.tcl flow/clock_gates.tcl flow/scan_stitch.tcl $(SDC_DIR)/func.sdc
 
 place: pdn
 	$(call run_stage,place,$(FLOW_COMMON) $(PLACE_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/3_pdn.odb,\
@@ -74,7 +76,7 @@ place: pdn
 
 # Clock trunk, local trees and repair after the tree
 CTS_SCRIPTS := flow/cts.tcl flow/trunk.tcl flow/scenes.tcl flow/hooks.tcl flow/clock_report.tcl flow/timing.tcl \
-  constraints/func.sdc constraints/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+  $(SDC_DIR)/func.sdc $(SDC_DIR)/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 cts: place
 	$(call run_stage,cts,$(FLOW_COMMON) $(CTS_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/4_place.odb,\
@@ -82,7 +84,7 @@ cts: place
 
 # Global and detailed routing with repair
 ROUTE_SCRIPTS := flow/route.tcl flow/scenes.tcl flow/hooks.tcl flow/clock_report.tcl flow/timing.tcl \
-  constraints/func.sdc constraints/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+  $(SDC_DIR)/func.sdc $(SDC_DIR)/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 route: cts
 	$(call run_stage,route,$(FLOW_COMMON) $(ROUTE_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/5_cts.odb,\
@@ -90,7 +92,7 @@ route: cts
 
 # ECO on the routed design for the last misses
 ECO_SCRIPTS := flow/eco.tcl flow/scenes.tcl flow/hooks.tcl flow/timing.tcl \
-  constraints/func.sdc constraints/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+  $(SDC_DIR)/func.sdc $(SDC_DIR)/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 # Rounds of repair and routing, each in a session of its own, until the
 # extracted wires keep the margins; the last round's database goes on
@@ -109,7 +111,7 @@ repair: route
 
 # Fill, checks and the final DEF and netlist
 FINISH_SCRIPTS := flow/finish.tcl flow/scenes.tcl flow/hooks.tcl flow/clock_report.tcl flow/timing.tcl \
-  constraints/func.sdc constraints/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+  $(SDC_DIR)/func.sdc $(SDC_DIR)/scan.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
 finish: repair
 	$(call run_stage,finish,$(FLOW_COMMON) $(FINISH_SCRIPTS) $(SIGNOFF_SDC_PROCS) $(PNR_DIR)/6_eco.odb,\

@@ -1,0 +1,43 @@
+# Speed grade 1.5625 GHz (release 3.0): release 2.0's sources with one
+# further patch, laid out anew from synthesis at the 640 ps core period in
+# its own build folder, which the sub-make below takes as its BUILD, with the
+# constraints of its source copy. Release 1.2's threshold recovery, the
+# repair rounds, fill and GDS run as in revision 2.
+
+GRADE_PATCH := grade/speed_grade.patch
+GRADE_PERIOD_NS := 0.64
+GRADE_BUILD := $(BUILD)/100g
+GRADE_SOURCE := $(GRADE_BUILD)/src
+GRADE_SDC := $(GRADE_SOURCE)/constraints
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_SOURCE)/rtl SDC_DIR=$(GRADE_SDC)
+# The trial: release 2.0's RTL at the grade's period, to placement
+GRADE_TRIAL_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD)/trial RTL_DIR=$(REV2_SOURCE)/rtl SDC_DIR=$(GRADE_SDC)
+
+.PHONY: grade grade-source grade-test grade-trial grade-trial-report grade-route grade-handoff grade-handoff-release
+
+grade-source: rev2-source
+	$(call run_stage,grade_source,grade/source.sh $(GRADE_PATCH) constraints/func.sdc constraints/scan.sdc \
+	  $(shell find $(REV2_SOURCE) -type f | sort),$(GRADE_BUILD)/design.json,\
+	  grade/source.sh $(REV2_SOURCE) $(GRADE_PATCH) $(GRADE_PERIOD_NS) $(GRADE_SOURCE))
+
+# Model tests, cases and every bench run at the grade's core period
+grade-test: grade-source
+	$(MAKE) --no-print-directory -C $(GRADE_SOURCE) BUILD=build BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) test
+
+grade-trial: grade-source
+	$(GRADE_TRIAL_MAKE) place
+
+# The flow from synthesis through detailed routing and its repair rounds
+grade-route: grade-source
+	$(GRADE_MAKE) repair
+
+# Then the threshold recovery, repair rounds, fill and GDS
+grade: grade-route
+	$(GRADE_MAKE) rev2-stages
+
+# Hand-off views of the grade from its database
+grade-handoff:
+	$(GRADE_MAKE) handoff
+
+grade-handoff-release:
+	$(GRADE_MAKE) handoff-release HANDOFF_COMMITTED=handoff/3.0
