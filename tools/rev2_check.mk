@@ -18,6 +18,8 @@ SRAM_CLOCK_RTL = $(SRAM_CLOCK_RTL_DIR)/ssc_pkg.sv \
 # SRAM models and the kit's cell models in revision 2's own build folder
 SRAM_CLOCK_MODELS = $(REV2_BUILD)/models/fakeram_256x64.v $(REV2_BUILD)/models/fakeram7_256x32.v
 SRAM_CLOCK_CELLS = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(REV2_BUILD)/checks/cells/$(group)_$(vt).v))
+SRAM_CLOCK_CELLS_2STATE = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPLE,$(REV2_BUILD)/checks/cells/$(group)_$(vt).v) \
+  $(REV2_BUILD)/checks/cells/two_state/SEQ_$(vt).v)
 
 SRAM_CLOCK_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
   -I$(REV2_SOURCE)/tb -I$(SRAM_CLOCK_RTL_DIR) --top-module $(BENCH_TOP) -o sim -j $(SRAM_CLOCK_THREADS)
@@ -26,7 +28,7 @@ SRAM_CLOCK_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-sty
   rev2-clock-check-models
 
 rev2-clock-check-models:
-	@$(MAKE) --no-print-directory BUILD=$(REV2_BUILD) $(SRAM_CLOCK_MODELS) $(SRAM_CLOCK_CELLS) > /dev/null
+	@$(MAKE) --no-print-directory BUILD=$(REV2_BUILD) $(SRAM_CLOCK_MODELS) $(SRAM_CLOCK_CELLS) $(SRAM_CLOCK_CELLS_2STATE) > /dev/null
 
 # Stop with a FAIL line on a missing input
 define sram_clock_inputs
@@ -124,7 +126,13 @@ $(SRAM_CLOCK_DIR)/netlist/files.f: $(SRAM_CLOCK_DIR)/netlist/bind.sv $(SRAM_CLOC
 	@printf '%s\n' $(SRAM_CLOCK_CELLS) $(SRAM_CLOCK_MODELS) $(SRAM_CLOCK_DIR)/netlist/final.v $(SRAM_CLOCK_BENCH) \
 	  $(SRAM_CLOCK_SOURCES) $(SRAM_CLOCK_DIR)/netlist/bind.sv > $@
 
-$(SRAM_CLOCK_DIR)/netlist/verilator/sim: $(SRAM_CLOCK_DIR)/netlist/files.f
+# Verilator reads the two-state sequential models, the four-state simulator
+# the kit's own
+$(SRAM_CLOCK_DIR)/netlist/files_2state.f: $(SRAM_CLOCK_DIR)/netlist/files.f $(TWO_STATE_CELLS) | rev2-clock-check-models
+	@printf '%s\n' $(SRAM_CLOCK_CELLS_2STATE) $(TWO_STATE_CELLS) $(SRAM_CLOCK_MODELS) $(SRAM_CLOCK_DIR)/netlist/final.v \
+	  $(SRAM_CLOCK_BENCH) $(SRAM_CLOCK_SOURCES) $(SRAM_CLOCK_DIR)/netlist/bind.sv > $@
+
+$(SRAM_CLOCK_DIR)/netlist/verilator/sim: $(SRAM_CLOCK_DIR)/netlist/files_2state.f
 	@echo "sram clock check: building the netlist bench in Verilator"
 	@$(SRAM_CLOCK_VERILATOR) --output-split-cfuncs 2000 -Mdir $(dir $@) -f $< > $(SRAM_CLOCK_DIR)/netlist/verilator.log 2>&1 \
 	  || { tail -20 $(SRAM_CLOCK_DIR)/netlist/verilator.log; echo "REV2 CLOCK CHECK FAIL"; exit 1; }
