@@ -11,6 +11,9 @@ CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
+BACKSLASH = "\\"
+MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
+CLOCKED = re.compile(r"^\s*always\s*@\s*\(\s*posedge\s+(\w+)\s*\)", re.MULTILINE)
 
 
 def fail(message):
@@ -19,13 +22,36 @@ def fail(message):
     sys.exit(1)
 
 
+def macro_clock_pins(models):
+    pins = {}
+    for model in models:
+        try:
+            with open(model) as handle:
+                text = handle.read()
+        except OSError as error:
+            fail(f"cannot read {model}: {error}")
+        module = MODULE.search(text)
+        clocks = set(CLOCKED.findall(text))
+        if module is None or len(clocks) != 1:
+            fail(f"{model}: expected one module with one clock, found "
+                 f"{'no module' if module is None else module.group(1)} and clocks {sorted(clocks) or 'none'}")
+        pins[module.group(1)] = clocks.pop()
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a flat netlist.")
     parser.add_argument("netlist")
     parser.add_argument("--include", required=True, help="SystemVerilog include with the chain lengths")
     parser.add_argument("--table", required=True, help="text table of the chains")
     parser.add_argument("--max-length", type=int, default=1000)
+    parser.add_argument("--macro-model", action="append", default=[], help="simulation model of an SRAM macro")
+    parser.add_argument("--macros", type=int, help="number of SRAM macros the netlist must hold")
+    parser.add_argument("--macro-include", help="SystemVerilog include with the SRAM clock pins")
     args = parser.parse_args()
+    if args.macro_include and (not args.macro_model or args.macros is None):
+        parser.error("--macro-include needs --macro-model and --macros")
+    clock_pins = macro_clock_pins(args.macro_model)
 
     try:
         with open(args.netlist) as handle:
@@ -128,6 +154,25 @@ def main():
     longest = max(row[1] for row in rows)
     if longest > args.max_length:
         fail(f"a chain has {longest} flops, over {args.max_length}")
+
+    # Find the SRAM macros and their clock pins
+    if args.macro_include:
+        macros = [(name, cell) for name, (cell, _) in cells.items() if cell in clock_pins]
+        if len(macros) != args.macros:
+            fail(f"{len(macros)} SRAM macros ({', '.join(sorted(clock_pins))}) in {args.netlist}, "
+                 f"expected {args.macros}")
+        labels = ",\n  ".join(f'"{name.lstrip(BACKSLASH)}/{clock_pins[cell]}"' for name, cell in macros)
+        with open(args.macro_include, "w") as handle:
+            handle.write(f"// SRAM clock pins of {args.netlist}, written by scripts/scan_chains.py\n")
+            handle.write(f"localparam int MACROS = {len(macros)};\n")
+            handle.write(f"localparam string MACRO_PIN [MACROS] = '{{\n  {labels}}};\n")
+            handle.write("wire [MACROS-1:0] macro_clock;\n")
+            for index, (name, cell) in enumerate(macros):
+                # End an escaped name with a space, or the pin becomes part of it
+                reference = f"{name} " if name.startswith(BACKSLASH) else name
+                handle.write(f"assign macro_clock[{index}] = dut.{reference}.{clock_pins[cell]};\n")
+        kinds = ", ".join(f"{sum(cell == kind for _, cell in macros)} {kind}" for kind in sorted(clock_pins))
+        print(f"scan chains: {len(macros)} SRAM clock pins ({kinds}); wrote {args.macro_include}")
 
     # Write the include for the testbench and the table
     lengths = ", ".join(str(row[1]) for row in rows)

@@ -53,6 +53,8 @@ module scan_shift_tb;
 
   finfoot_ssc dut (.*);
 
+  `include "scan_macros.svh"
+
   // Drive every clock port with the 100 MHz shift clock
   always #5 begin
     core_clk = ~core_clk;
@@ -65,6 +67,27 @@ module scan_shift_tb;
   int errors [CHAINS];
   int failed_chains = 0;
 
+  // Count rising edges at core_clk and at every SRAM clock pin
+  bit counting = 1'b0;
+  int shift_edges = 0;
+  int macro_edges [MACROS];
+  int failed_macros = 0;
+
+  always @(posedge core_clk) begin
+    if (counting) begin
+      shift_edges++;
+    end
+  end
+
+  // Count an edge only where the pin reaches 1, so a pin that swings between 0 and X counts none
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+    always @(posedge macro_clock[macro]) begin
+      if (counting && macro_clock[macro] === 1'b1) begin
+        macro_edges[macro]++;
+      end
+    end
+  end
+
   initial begin
     $display("scan shift: %0d chains, longest %0d flops, %0d shift cycles", CHAINS, LONGEST, CYCLES);
     foreach (pattern[cycle]) begin
@@ -74,6 +97,7 @@ module scan_shift_tb;
     end
 
     // Sample each scan output, then apply the next bit, on the falling edge
+    counting = 1'b1;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge core_clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -93,6 +117,7 @@ module scan_shift_tb;
         $display("scan shift: cycle %0d of %0d", cycle, CYCLES);
       end
     end
+    counting = 1'b0;
 
     // Report every chain
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -102,10 +127,24 @@ module scan_shift_tb;
         failed_chains++;
       end
     end
-    if (failed_chains == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains flushed", CHAINS);
+
+    // Report every SRAM clock pin
+    for (int macro = 0; macro < MACROS; macro++) begin
+      $display("scan shift: macro %-42s %4d rising edges of %0d%s", MACRO_PIN[macro], macro_edges[macro],
+               shift_edges, macro_edges[macro] == shift_edges ? "" : ", wrong");
+      if (macro_edges[macro] != shift_edges) begin
+        failed_macros++;
+      end
+    end
+    if (shift_edges != CYCLES) begin
+      $display("scan shift: %0d core_clk rising edges in %0d shift cycles", shift_edges, CYCLES);
+    end
+
+    if (failed_chains == 0 && failed_macros == 0 && shift_edges == CYCLES) begin
+      $display("SCAN SHIFT PASS: %0d chains flushed, %0d SRAM clocks at every shift edge", CHAINS, MACROS);
     end else begin
-      $display("SCAN SHIFT FAIL: %0d of %0d chains", failed_chains, CHAINS);
+      $display("SCAN SHIFT FAIL: %0d of %0d chains, %0d of %0d SRAM clocks", failed_chains, CHAINS, failed_macros,
+               MACROS);
       $fatal(1);
     end
     $finish;
