@@ -138,14 +138,24 @@ xcheck: models $(CELL_MODELS) checks-netlist
 	done; \
 	if [ $$status -eq 0 ]; then echo "XCHECK PASS: RTL and netlist"; else echo "XCHECK FAIL"; fi; exit $$status
 
-# Scan shift through every chain of the netlist of the last database
+# Scan shift through every chain of the netlist of the last database. The
+# clock pin of each of the 24 SRAM macros must rise at every core_clk shift
+# edge, through its open clock gates.
+SCAN_MACROS := 24
+SCAN_SHIFT_TIMEOUT := 1800
+
 scan-shift: models $(CELL_MODELS) checks-netlist
 	@mkdir -p $(CHECKS_DIR)/scan
+	@rm -f $(addprefix $(CHECKS_DIR)/scan/,scan_chains.svh scan_macros.svh chains.txt sim.log)
 	@$(PYTHON) scripts/scan_chains.py $(CHECKS_NETLIST) --include $(CHECKS_DIR)/scan/scan_chains.svh \
-	  --table $(CHECKS_DIR)/scan/chains.txt | grep -v -E '^scan chains: chain '; test $${PIPESTATUS[0]} -eq 0
+	  --table $(CHECKS_DIR)/scan/chains.txt $(addprefix --macro-model ,$(MODEL_FILES)) --macros $(SCAN_MACROS) \
+	  --macro-include $(CHECKS_DIR)/scan/scan_macros.svh | grep -v -E '^scan chains: chain '; \
+	test $${PIPESTATUS[0]} -eq 0 || { echo "SCAN SHIFT FAIL"; exit 1; }
 	@printf '%s\n' $(CELL_MODELS) $(MODEL_FILES) $(CHECKS_NETLIST) scripts/scan_shift_tb.sv > $(CHECKS_DIR)/scan/files.f
-	@$(CHECKS_SIMULATE) -f $(CHECKS_DIR)/scan/files.f -I $(CHECKS_DIR)/scan -nospecify --top scan_shift_tb 2>&1 \
-	  | tee $(CHECKS_DIR)/scan/sim.log | $(PROGRESS) $(SIMULATION_LINES); code=$${PIPESTATUS[0]}; \
+	@timeout $(SCAN_SHIFT_TIMEOUT) $(CHECKS_SIMULATE) -f $(CHECKS_DIR)/scan/files.f -I $(CHECKS_DIR)/scan -nospecify \
+	  --top scan_shift_tb 2>&1 | tee $(CHECKS_DIR)/scan/sim.log | $(PROGRESS) $(SIMULATION_LINES); code=$${PIPESTATUS[0]}; \
+	test $$code -ne 124 || echo "scan shift: simulation stopped after $(SCAN_SHIFT_TIMEOUT) s"; \
+	echo "scan shift: log $(CHECKS_DIR)/scan/sim.log"; \
 	grep -q '^SCAN SHIFT PASS' $(CHECKS_DIR)/scan/sim.log && test $$code -eq 0 || { echo "SCAN SHIFT FAIL"; exit 1; }
 
 # Equivalence of the last netlist with the RTL. The checker refuses paths
