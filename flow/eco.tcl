@@ -15,7 +15,7 @@ read_constraints_after_tree
 
 # Timing on the wires that the last stage extracted. Extraction here would
 # drop the router's patches from the database that this round writes.
-read_spef $input.spef
+read_wires $input.spef
 report_scenes eco_${round}_before
 
 # Setup margin of the rounds after revision 2's threshold recovery
@@ -99,9 +99,8 @@ if {$missing} {
 write_db $output.odb
 
 # Timing on extracted wires after the round
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output.spef
-read_spef $output.spef
+extract_wires $output.spef
+read_wires $output.spef
 report_scenes eco_$round
 report_gate_enable eco_$round
 

@@ -64,9 +64,8 @@ write_verilog -remove_cells [concat $fill_cells $tap_cell] $pnr_dir/final.v
 source flow/scenes.tcl
 source flow/clock_report.tcl
 read_constraints_after_tree
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $pnr_dir/7_finish.spef
-read_spef $pnr_dir/7_finish.spef
+extract_wires $pnr_dir/7_finish.spef
+read_wires $pnr_dir/7_finish.spef
 report_scenes finish
 report_gate_enable finish
 report_clocks finish $report_dir/7_finish_clocks.txt

@@ -18,3 +18,33 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+
+# Extract the routed wires into a SPEF, by the open extractor where the
+# settings ask for it. That one reads the layout from a DEF of its own.
+proc extract_wires {spef} {
+  if {!$::signoff_timing} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    return
+  }
+  set def [file rootname $spef].extract.def
+  write_def $def
+  set log [file rootname $spef].extract.log
+  if {[catch {exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -no_splash -threads $::env(THREADS) -exit flow/extract.tcl >& $log}]} {
+    error "extract: the open extractor failed, see $log"
+  }
+  if {![file exists $spef]} {
+    error "extract: no $spef, see $log"
+  }
+  file delete $def
+  puts "extract: $spef by the open extractor"
+}
+
+# Read a SPEF, then the constraints again where the settings ask for it,
+# because the port budgets' reference register depends on the wires
+proc read_wires {spef} {
+  read_spef $spef
+  if {$::signoff_timing} {
+    read_constraints_after_tree
+  }
+}

@@ -37,9 +37,8 @@ write_db $pnr_dir/6_route.odb
 
 # Timing on extracted wires, clocks and the lane 3 gate enable. Extraction
 # comes after the database is written, because it drops the router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $pnr_dir/6_route.spef
-read_spef $pnr_dir/6_route.spef
+extract_wires $pnr_dir/6_route.spef
+read_wires $pnr_dir/6_route.spef
 report_design_area
 report_scenes route
 report_gate_enable route

@@ -107,6 +107,17 @@ set hold_margin 5.0
 set eco_hold_margin 8.0
 set eco_hold_target 6.0
 
+# Timing as sign-off reads it. The speed grade (SIGNOFF_TIMING set) takes
+# its parasitics from the open extractor with the kit's via resistance, and
+# reads the constraints again after each SPEF, so that the port budgets
+# count from the register nearest the mean arrival on the extracted wires.
+# On the grade's first layout the router's extraction read long and input
+# port paths up to 13 ps kinder than sign-off, and a reference register
+# chosen before extraction read a hold path at FF 5.5 ps worse. Releases
+# 1.0 to 2.0 keep the router's extraction and reading order, so that they
+# rebuild to the same layouts.
+set signoff_timing [expr {[info exists ::env(SIGNOFF_TIMING)] && $::env(SIGNOFF_TIMING)}]
+
 # Revision 2's rounds after its threshold recovery repair setup to 15 ps.
 # With the 5 ps above, sign-off read -1.2 ps on the port path from
 # host_tx_valid[1] to host_tx_ready_q, where the flow read 8.4 ps.
