@@ -404,3 +404,69 @@ last two are the reviewer's.
      - The plan names the clock report, which ``make signoff`` runs on
        revision 2, as the place where they are reported.
      - ``make clock-report`` on revision 2
+
+Review of the speed grade
+-------------------------
+
+The 1.5625 GHz speed grade (Finfoot-SSC plan, section Speed grade 1.5625 GHz)
+was reviewed in the same way: one reviewer who had no part in the plan was
+given the requirements and the plan with its new section, with the released
+project to read as evidence. The reviewer recomputed as sound the slack
+shifts from release 2.0's sign-off, the regional gate enable budget
+(+35.7 ps), the power estimate (108.56 mW), the payload (88.7 Gb/s per
+lane), the insertion as a share of the period, the beacon and APB reset
+lengths at a 5:1 beacon ratio, the testbench's clocks, the beacon and APB
+timing at 640 ps, and the SRAM views' least period (157 ps), and reported
+one high and two low findings. Their IDs repeat those of the review of the
+lane gate hold, so other documents name them speed grade H1 to H3. Further
+findings of the grade's review will be added to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - Release 1.0's worst path runs from ``host_rx_ready[3]`` to lane 3's
+       ``host_rx_data_q`` (+12.9 ps), and 65 of the 76 endpoints under
+       25 ps in release 1.2's flow are RX host registers fed by
+       ``host_rx_ready``. The RX host already computes both outcomes, so
+       the first planned fix removed one gate (about 20 ps) and left about
+       -38 ps at 640 ps. The delay is the input's buffer tree to 86 loads.
+     - high
+     - ``host_rx_ready`` is registered alone at its pin, each RX host
+       register is held as two registers (its next value if the word is
+       taken and if it is not), and the registered ready selects between
+       them after the registers, on the output paths (300 ps). The port
+       behaves as before.
+     - Trial placement at 640 ps with the host RX class's slack;
+       ``make grade-test`` and ``make grade-lockstep``, which compares every
+       output port with release 2.0 at every core edge
+   * - H2
+     - In the TX host, ``host_tx_ready_q``, the count, ``open_q``,
+       ``fill_buffer_q``, ``write_close_q`` and the overlength event depend
+       on both ``host_tx_valid`` and ``host_tx_last``, so one input passes
+       two mux levels. The three hold buffers on ``host_tx_valid[1]`` (about
+       90 ps at SS) stay, because hold at FF does not change with the
+       period.
+     - low
+     - The next values are computed ahead for each value of the two inputs.
+       The 300 ps budget carries the two mux levels, the wire from the north
+       edge and the hold delay, with about 100 ps left by estimate, to be
+       confirmed on the grade's placement.
+     - Trial placement, then the grade's placement and sign-off slack of the
+       host TX class
+   * - H3
+     - The interface and the integration notes give 711.111 ps, the core
+       reset's 48 cycles as 34.1 ns and a functional-mode scan budget of
+       0.213 ns. At 640 ps these are 30.72 ns, 0.72 ns over the three APB
+       cycles (the testbench's shortest reset is 30.11 ns), and 0.192 ns.
+       Nothing fails.
+     - low
+     - The 48-cycle minimum stays. The grade's figures stand beside release
+       2.0's, with the margin stated.
+     - Testbench reset runs at ``+period_ns=0.64`` (``make grade-test``)

@@ -220,6 +220,50 @@ copies the LEF, both Liberty files and the clock-tree report into
 ``handoff/2.0/``, where the release 2.0 sign-off compares them with a fresh
 build.
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1.5625 GHz speed grade of release 2.0, for 100 Gb/s
+lanes at 50 GBd PAM4 (Finfoot-SSC plan, section Speed grade 1.5625 GHz). It
+is laid out again from its RTL with the core clock at 640.0 ps. For
+integration the following changed:
+
+- ``core_clk`` runs at 1.5625 GHz (640.0 ps), still the line rate over 64,
+  at the same pin.
+- The port budgets stay in ns (see Port budgets), so your side of each port
+  path keeps the same delay, and the block's side takes the whole 71.1 ps
+  that the shorter period removes.
+- Figures in ns that count ``core_clk`` cycles shrink by 0.9, among them
+  the core reset's minimum length (see Resets) and the functional-mode scan
+  budget (see Port budgets). A slot of 256 cycles lasts 163.84 ns, which is
+  also the least time for which a lane's gate is open before its burst.
+- The timing models, netlist, SPEF, GDS and clock-tree report come from the
+  grade's own layout (``handoff/3.0/``). Take the 3.0 Liberty files with the
+  3.0 GDS.
+- Power at TT over the workload is estimated at 108.6 mW before the layout,
+  against 104.02 mW read on release 2.0, and the grade's sign-off holds it
+  to at most 112.0 mW. The estimate keeps the specification's 60 mW for the
+  SRAM arrays fixed.
+
+The function, the registers and the ID (``8'h02``, as release 2.0), the
+modes, the port budgets, the reset lengths in cycles, the outline, keep-out,
+ports, pin shapes and places, pin order and supply pins did not change. The
+whole sign-off of release 3.0 holds ports, pins, pin order and outline to
+release 2.0's final DEF in its ``frozen`` check, so the chip can take either
+grade in the same place. Software cannot tell the grades apart by the ID.
+Time of day, timestamps and link latencies count ``core_clk`` cycles, so
+every endpoint of one fabric must run the same grade.
+
+The views of release 3.0 are built from its database by::
+
+    make grade
+    make grade-handoff
+
+which write them to ``build/100g/handoff/``. ``make grade-handoff-release``
+copies the LEF, both Liberty files and the clock-tree report into
+``handoff/3.0/``, where the release 3.0 sign-off compares them with a fresh
+build.
+
 Outline and keep-out
 --------------------
 
@@ -339,6 +383,7 @@ the block's ports are clocked together with the block's own.
 Clock        Frequency   Source                           SS (ps)  TT (ps)  FF (ps)
 ============ =========== ================================ ======== ======== ========
 ``core_clk`` 1.40625 GHz chip PLL, the line rate over 64     348.0    267.3    222.1
+``core_clk`` 1.5625 GHz  release 3.0, as above
 ``bcn_clk``  312.5 MHz   timing channel's 10 Gb/s CDR         96.9     71.1     57.2
 ``apb_pclk`` 100 MHz     configuration bus                    83.6     64.5     54.3
 ============ =========== ================================ ======== ======== ========
@@ -350,6 +395,10 @@ the 100 MHz tester clock, and the arrivals are the same. The clock-tree
 report among the hand-off views gives the trunk arrival at each regional gate
 and the insertion and skew of each region.
 
+Release 3.0 runs ``core_clk`` at 1.5625 GHz (640.0 ps) on its own layout.
+Its arrivals are not measured yet, and its clock-tree report among the
+release's hand-off views will give them.
+
 Resets
 ------
 
@@ -359,14 +408,19 @@ on the second edge of that clock after the pin rises. Each reset clears its
 own domain only, and no release order is required. You can assert and release
 the three resets at any time and in any order, one at a time or together.
 
-=============== ============ ==================== ==============================
-Reset           Clock        Minimum length       Ready after the release
-=============== ============ ==================== ==============================
-``core_rst_n``  ``core_clk`` 48 cycles (34.1 ns)  2 edges, tables 256 cycles
-                                                  later
-``bcn_rst_n``   ``bcn_clk``  4 cycles (12.8 ns)   2 edges
-``apb_presetn`` ``apb_pclk`` 4 cycles (40 ns)     2 edges
-=============== ============ ==================== ==============================
+=============== ============ ==================== ==================== ==============================
+Reset           Clock        Minimum length       Release 3.0          Ready after the release
+=============== ============ ==================== ==================== ==============================
+``core_rst_n``  ``core_clk`` 48 cycles (34.1 ns)  48 cycles (30.72 ns) 2 edges, tables 256 cycles
+                                                                       later
+``bcn_rst_n``   ``bcn_clk``  4 cycles (12.8 ns)   4 cycles (12.8 ns)   2 edges
+``apb_presetn`` ``apb_pclk`` 4 cycles (40 ns)     4 cycles (40 ns)     2 edges
+=============== ============ ==================== ==================== ==============================
+
+The core reset must outlast three APB cycles (30 ns). Its 48 cycles leave
+4.1 ns over them at 1.40625 GHz and 0.72 ns at 1.5625 GHz, so if you time
+the reset in ns rather than count ``core_clk`` cycles, hold it for at least
+the figure of the release that you use.
 
 Each domain's clock must run through its reset, because the registers behind
 the synchronizer clear on that clock's edges, and the minimum lengths count
@@ -459,9 +513,9 @@ weaker driver or a heavier load was not timed.
      - 3.0
 
 The scan budget is 30% of the chain clock's period, so 3.0 ns in scan shift
-at 100 MHz. In functional mode the same rule gives 0.213 ns on ``core_clk``,
-0.96 ns on ``bcn_clk`` and 3.0 ns on ``apb_pclk``, though ``scan_in`` is then
-ignored and ``scan_out`` is low. ``test_mode`` and ``scan_en`` are constant
+at 100 MHz. In functional mode the same rule gives 0.213 ns on ``core_clk``
+(0.192 ns in release 3.0), 0.96 ns on ``bcn_clk`` and 3.0 ns on
+``apb_pclk``, though ``scan_in`` is then ignored and ``scan_out`` is low. ``test_mode`` and ``scan_en`` are constant
 in each mode and have no budget, and the reset pins have none either (see
 Resets).
 

@@ -31,6 +31,7 @@ Clocks and resets
 Port            Dir Edge    Description
 =============== === ======= ========================================================
 ``core_clk``    in  north   Core clock, 1.40625 GHz (711.111 ps), from the PLL.
+                            1.5625 GHz (640.0 ps) in release 3.0.
 ``core_rst_n``  in  west    Core reset, active low, asynchronous assertion.
 ``bcn_clk``     in  west    Beacon clock, 312.5 MHz, from the timing channel CDR.
 ``bcn_rst_n``   in  west    Beacon reset, active low, asynchronous assertion.
@@ -38,7 +39,10 @@ Port            Dir Edge    Description
 ``apb_presetn`` in  west    APB reset, active low, asynchronous assertion.
 =============== === ======= ========================================================
 
-The three clocks are asynchronous to each other.
+The three clocks are asynchronous to each other. Release 3.0, the 1.5625 GHz
+speed grade, behaves at every port cycle for cycle as release 2.0, so every
+rule in this guide that counts ``core_clk`` cycles holds for it as written.
+Where a figure is also given in ns, release 3.0's is given beside it.
 
 Every output of the core domain changes only just after a rising edge of
 ``core_clk``, and every APB output just after a rising edge of ``apb_pclk``,
@@ -525,8 +529,9 @@ Reset           Minimum length                 What it clears
 =============== ============================== =====================================
 ``core_rst_n``  48 ``core_clk`` cycles         Every core register: ToD, servo, lock,
                 (34.1 ns, over three APB       grid, calendars, gate control, lanes,
-                cycles)                        buffers' state, registers and counters.
-                                               The tables are cleared after it ends.
+                cycles). At 1.5625 GHz they    buffers' state, registers and counters.
+                last 30.72 ns, 0.72 ns over    The tables are cleared after it ends.
+                three APB cycles.
 ``bcn_rst_n``   4 ``bcn_clk`` cycles           The beacon receiver and its held record.
 ``apb_presetn`` 4 ``apb_pclk`` cycles          The APB bridge and the access in flight.
 =============== ============================== =====================================

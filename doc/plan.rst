@@ -22,7 +22,9 @@ Clock        Pin                                   Period                   Sour
 
 The core clock is exactly 4.5 times the beacon clock, and both are
 frequency-locked in the system, but their phase is unknown. The beacon
-crossing is therefore designed and constrained as asynchronous.
+crossing is therefore designed and constrained as asynchronous. Release 3.0
+runs the core clock at 1.5625 GHz, 5 times the beacon clock (section "Speed
+grade 1.5625 GHz").
 
 There are two modes. In ``func`` the clocks run as above and are timed as
 asynchronous to each other. In ``scan`` (scan shift) every clock port carries
@@ -553,7 +555,9 @@ hold the beacon and APB registers.
 
 In scan mode ``test_mode`` holds every regional gate open through its test
 enable and bypasses the reset synchronizers, so the reset pins act directly.
-A scan shift simulation passes through every chain.
+A scan shift simulation passes through every chain. It also counts the
+rising edges at the clock pin of each of the 24 SRAM macros, and each count
+must equal the number of shift clock edges.
 
 Resets
 ------
@@ -1121,3 +1125,423 @@ in its frozen table. The function, registers and ID, the modes, the
 constraints, port budgets, reset lengths and supply pins are unchanged. The
 hand-off views are built again from revision 2's database, so the Liberty
 models, SPEF, netlist and clock-tree report are new.
+
+Speed grade 1.5625 GHz
+----------------------
+
+The speed grade (release 3.0) is the same block for 100 Gb/s lanes at
+50 GBd PAM4. Its core clock is still the line rate over 64, now 1.5625 GHz
+(640.0 ps), which is 71.1 ps shorter than the 711.111 ps of releases 1.0 to
+2.0. Every port behaves cycle for cycle as in release 2.0, and the registers,
+the ID (``8'h02``), the ports, pin places, pin order and outline are release
+2.0's, so the chip can take either grade in the same place. The beacon, APB
+and scan shift clocks are unchanged, and every other target of the
+specification stays in its own unit: port budgets and uncertainty in ps, the
+clock tree's targets, 5% OCV, the SLVT share, utilization, IR drop, payload
+words per slot, the servo latency in core cycles and a one-cycle regional
+gate enable. This section was written before the grade's final layout ran,
+and it sets the goal of the grade's sign-off configuration.
+
+Sources and checks
+~~~~~~~~~~~~~~~~~~
+
+``make grade-source`` copies release 2.0's sources from ``build/rev2/src``
+to ``build/100g/src``, applies ``grade/speed_grade.patch`` and writes the two
+modes' constraints there with ``core_period`` set to 640. No other line of the
+constraints changes. ``make grade`` runs the flow from synthesis in
+``build/100g`` with the releases' scripts, then release 1.2's threshold
+recovery, the repair rounds, fill and the GDS, as for revision 2. Releases
+1.0 to 2.0 keep building to the same final DEFs.
+
+The grade's sign-off configuration is ``signoff/finfoot_ssc_100g.toml``
+(name ``finfoot_ssc_100g``). It holds the specification's limits with
+``core_clk`` at 0.64 ns, runs the workload for power at ``+period_ns=0.64``
+and holds ports, pins, pin order and outline to release 2.0's final DEF in
+its frozen table. ``make grade-test`` runs the locked testbench's twelve runs
+on the grade's RTL at 0.64 ns, and ``make grade-lockstep`` runs them with
+the grade and release 2.0 clocked together, comparing every output port at
+every core edge.
+
+What changes with the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure that counts core cycles keeps its count, so the interface's
+rules hold as written. In time they shrink by 640 / 711.111, which is 0.9.
+
+=========================================== =============== ===============
+Figure                                      1.40625 GHz     1.5625 GHz
+=========================================== =============== ===============
+core period                                 711.111 ps      640.0 ps
+line rate of a lane, 64 bits a cycle        90 Gb/s         100 Gb/s
+payload of a lane, 227 of 256 words         79.8 Gb/s       88.7 Gb/s
+core cycles in a beacon cycle (3.2 ns)      4.5             5
+slot, 256 cycles                            182.04 ns       163.84 ns
+schedule cycle, 64 slots                    11.65 us        10.49 us
+lane gate reopen lead, at least one slot    182.04 ns       163.84 ns
+tables' clear after a core reset            182.04 ns       163.84 ns
+servo latency, 7 cycles of the 10 allowed   4.98 of 7.11 ns 4.48 of 6.40 ns
+largest advance, 1,024 bits at G = 16       11.38 ns        10.24 ns
+=========================================== =============== ===============
+
+The lane gate's reopen lead comes from the two-slot lookahead of the gate
+control (Finfoot-SSC interface, section Clock gates), which opens a lane's
+gate at least one slot before the burst's first buffer read. The lead stays
+256 cycles. The host fills a TX buffer one word a cycle, so its time to fill
+shrinks with the slot. The advance is held to 64 x G bits, and a bit now
+lasts 10.0 ps, so at the default guard the advance covers up to 10.24 ns of
+path skew. Time of day, timestamps, link latency
+and LATENCY_COMP count core cycles, so every endpoint of one fabric must run
+the same grade.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The port budgets stay in ps. They count from the mean clock arrival at the
+registers, and the block's side of a port path gets the period less the
+budget less the 20 ps of setup uncertainty, so the block takes the whole
+71.1 ps. The crossings and the reset inputs are bounded by one period of the
+capturing clock (``set_max_delay`` with ``-ignore_clock_latency``), so only
+those into the core tighten.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 14 14
+
+   * - Path
+     - Budget
+     - 711.111 ps
+     - 640.0 ps
+   * - SerDes ports, block's side
+     - period less 250 and 20
+     - 441.1
+     - 370.0
+   * - host ports, block's side
+     - period less 320 and 20
+     - 371.1
+     - 300.0
+   * - time-of-day ports, block's side
+     - period less 390 and 20
+     - 301.1
+     - 230.0
+   * - scan ports of the core chains in functional mode, outside and block's
+       side
+     - 30% of the period outside
+     - 213.3 and 477.8
+     - 192.0 and 428.0
+   * - beacon and APB ports, block's side
+     - their own clocks
+     - 1,880 and 5,980
+     - unchanged
+   * - SRAM read into its register (218 ps, 240 ps derated)
+     - period less 20 and 240
+     - 451.1
+     - 380.0
+   * - regional gate enable, gates and wire
+     - see below
+     - 391
+     - 320
+   * - leaf gate enable, logic and wire
+     - see below
+     - 495
+     - 424
+   * - beacon to core and APB to core
+     - one core period
+     - 711.1
+     - 640.0
+   * - core to beacon and core to APB
+     - one beacon or APB period
+     - 3,200 and 10,000
+     - unchanged
+   * - ``core_rst_n`` to its synchronizer and the port gates
+     - one core period
+     - 711.1
+     - 640.0
+   * - ``core_rst_n`` to host and SerDes outputs
+     - one core period less the output budget
+     - 391.1 and 461.1
+     - 320.0 and 390.0
+
+A regional gate's enable launches at about 345 ps and is captured at the
+gate's clock arrival of 170 ps plus the period, at 810 ps. Of the 465 ps
+between, the setup uncertainty takes 20 ps, the launch flop's clock-to-output
+about 75 ps and the ICG's enable setup about 50 ps, which leaves 320 ps for at
+most four gates and up to 230 um of wire. Release 2.0's worst register to a
+regional gate kept +106.8 ps, so about +35.7 ps was expected at 640 ps, and
+the trial read -0.1 ps on that path, which starts at the core reset
+synchronizer (subsection "Trial at 640 ps"). A leaf
+gate's enable is captured at 309 ps plus the period, at 949 ps, and after
+20 ps, 75 ps and ICGx8DC's 85 ps of enable setup it keeps 424 ps.
+
+Hold does not depend on the period. The hold buffers that release 2.0 needed
+at FF are needed again, and on a port input they take from the setup budget
+above (three on ``host_tx_valid[1]``, about 90 ps at SS).
+
+Clock tree
+~~~~~~~~~~
+
+The trunk, the five regional gates, the ungated branch's stage, the 24 leaf
+gates and the taps are revision 2's, and their targets are absolute, so the
+tree's plan stays as in the section "Clock trunk" and the subsection "Clock
+tree" of Revision 2: trunk 150 to 190 ps, insertion at most 380 ps at every
+flop and macro clock pin, skew at most 60 ps. The planned insertion of
+345 ps is 54% of the new period, and release 2.0's routed 339.2 to 363.3 ps
+is 53 to 57%. Insertion is common to launch and capture, so it takes nothing
+from a path between registers. Sign-off's window for the port registers'
+clock arrival is 5% of the period around their mean, 32.0 ps (35.6 ps at
+711.111 ps), and the plan's 25 ps stays inside it.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+The core clock is now 5 times the beacon clock, not 4.5 times. The two are
+still frequency-locked with an unknown phase, so the beacon crossing stays
+asynchronous, with its four-phase handshake and two-stage synchronizers. No
+synchronizer bound and no constraint depends on the ratio. Each crossing's
+bound is one period of its capturing clock, and only the beacon reset's
+derivation counts core cycles against a beacon cycle. Each first stage has
+71.1 ps less to resolve before the second samples it.
+
+=============== ==================== ======================== ========================
+Reset           Minimum length       1.40625 GHz              1.5625 GHz
+=============== ==================== ======================== ========================
+``core_rst_n``  48 ``core_clk``      34.13 ns. Three APB      30.72 ns. Three APB
+                cycles               cycles are 42.2 core     cycles are 46.875 core
+                                     cycles, and 48 leave     cycles, and 48 leave
+                                     4.13 ns over them.       0.72 ns over them.
+``bcn_rst_n``   4 ``bcn_clk`` cycles 12.8 ns. The core's      12.8 ns. The core's
+                                     three cycles take        three cycles take
+                                     2.13 ns of one beacon    1.92 ns of one beacon
+                                     cycle.                   cycle.
+``apb_presetn`` 4 ``apb_pclk``       40 ns. The core's three  40 ns. The core's three
+                cycles               cycles take 2.13 ns of   cycles take 1.92 ns of
+                                     one APB cycle.           one APB cycle.
+=============== ==================== ======================== ========================
+
+The 48-cycle minimum stays, because the APB condition of the section
+"Resets" still holds at 1.5625 GHz, with 0.72 ns (1.1 core cycles) to spare.
+The beacon and APB lengths count their own clocks, and the core's part of
+them now takes less time. The interface and the integration notes give the grade's figures in
+ns beside release 2.0's.
+
+Trial at 640 ps
+~~~~~~~~~~~~~~~
+
+Release 2.0's RTL was synthesized and placed at 640 ps with scan flops, the
+regional and leaf gates, 5% OCV and the 20 and 8 ps of uncertainty, and the
+clock tree was then built and timed at SS in the functional mode (run
+record "Speed grade trial"). Synthesis gave 64,756 cells and 15,945
+registers.
+
+============================================== ============ ================
+Stage                                          Worst setup  Endpoints under
+                                                            0 ps
+============================================== ============ ================
+placement, ideal clocks, after repair          -0.9 ps      1
+behind the built tree, before its repair       -40.5 ps     105
+behind the built tree, after its repair        -2.8 ps      9
+============================================== ============ ================
+
+The endpoints were then listed by path class from a second timing of the
+repaired database. It reads the reset paths to the ports up to 1.9 ps below
+the flow's report (-4.7 against -2.8 ps at ``host_rx_valid[3]``), and counts
+18 endpoints under 0 ps where the flow counts 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 9 53
+
+   * - Class
+     - Under 0 ps
+     - Under 32 ps
+     - Worst (ps)
+     - Worst path
+   * - TX leaf-gate enable
+     - 0
+     - 0
+     - 92.3
+     - ``g_lane[1].u_tx.read_state_q[1]`` to
+       ``g_lane[1].u_tx.u_buffer1.u_clock_gate.u_icg/ENA``
+   * - leaf-gate enable, RX and tables
+     - 0
+     - 0
+     - 230.3
+     - ``g_lane[2].u_rx.memory_ce_q[0]`` to
+       ``g_lane[2].u_rx.u_buffer0.u_clock_gate.u_icg/ENA``
+   * - regional gate enable
+     - 1
+     - 5
+     - -0.1
+     - ``u_core_reset.stage2`` to ``g_lane_gate[2].u_gate.u_icg/ENA``
+   * - reset fanout to port registers
+     - 13
+     - 23
+     - -4.7
+     - ``u_core_reset.stage2`` to ``host_rx_valid[3]``
+   * - host RX
+     - 4
+     - 257
+     - -2.6
+     - ``host_rx_ready[0]`` to
+       ``g_lane[0].u_rx.u_host.host_rx_data_q[19]``
+   * - host TX
+     - 0
+     - 26
+     - 2.2
+     - ``host_tx_last[2]`` to ``g_lane[2].u_tx.u_host.count_q[1]``
+   * - time of day
+     - 0
+     - 125
+     - 5.1
+     - ``u_tod.tod_value[14]`` to ``tod_time[14]``
+   * - servo
+     - 0
+     - 47
+     - 0.2
+     - ``u_regfile.cfg_ki[4]`` to ``u_servo.term_sum[31]``
+   * - aligner
+     - 0
+     - 29
+     - 7.7
+     - ``g_lane[0].u_rx.u_realign.word_q[56]`` to
+       ``g_lane[0].u_rx.u_parse.u_crc.data_term_q[17]``
+   * - CRC
+     - 0
+     - 19
+     - 7.5
+     - ``g_lane[0].u_tx.word_q[18]`` to
+       ``g_lane[0].u_tx.u_crc.data_term_q[20]``
+   * - arbiters
+     - 0
+     - 1
+     - 28.5
+     - ``g_lane[0].u_tx.tbl_peer[9]`` to
+       ``u_tables.g_bank[0].u_arbiter.priority_mask[8]``
+   * - others
+     - 0
+     - 122
+     - 6.3
+     - ``sd_tx_ready[2]`` to ``g_lane[2].u_tx.sd_tx_data_q[16]``
+
+The listing adds every clock gate's enable to the endpoints under 32 ps, so
+a regional gate under 32 ps appears in it twice. The table counts each
+once: all five regional gates read -0.1 to 12.3 ps, and every worst path to
+them starts at the core reset synchronizer, which opens the gates during
+reset, and not at the enable flops.
+
+Two classes fail for the same reason, distance from a register with
+internal loads. ``host_rx_valid``, ``host_tx_ready``, ``sd_tx_valid`` and
+``sd_rx_ready`` are each the AND of a port register and the synchronized
+core reset, so they fall with the reset input. The synchronizer's second
+stage drives the resets of the whole core, so its path to the north and
+south pins runs through a long buffer tree: 55 ps of clock-to-output, about
+190 ps of buffers and wire, then the port, against 300 ps. ``tod_time`` is
+driven by the count register ``tod_value``, which has loads inside the
+control region: 65 ps of clock-to-output and about 120 ps of buffers and
+wire to the west pins, against 230 ps.
+
+Fixes by path class
+~~~~~~~~~~~~~~~~~~~
+
+The RTL changes are retiming, a register's next value computed ahead, a
+register copied for distance, and logic moved across a register where no port
+or figure of the specification fixes the latency. Each keeps every port's
+behaviour and the servo's 7 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Class
+     - Change in ``grade/speed_grade.patch``
+   * - reset fanout to port registers
+     - The core reset synchronizer gets eight copies of its second stage,
+       ``u_core_reset.copy_stage2[0]`` to ``[7]``, one for each lane's north
+       port gates and one for each lane's south port gates. Each takes the
+       first stage as the second stage does, so all release on the same
+       edge. Synthesis merges equal registers, so the copies are kept apart
+       from the second stage. In test mode the reset input still acts
+       directly.
+   * - time of day
+     - A copy of the count register for the output pins,
+       ``u_tod.time_copy``, loaded with the same next value and placed at the
+       west edge, away from the count's internal loads. It is kept apart
+       from the count for the same reason.
+   * - host RX (speed grade H1 of the Finfoot-SSC design review)
+     - ``host_rx_ready`` is registered alone at its pin. Each RX host
+       register is held as two registers, its next value if the word is
+       taken and if it is not, and the registered ready selects between them
+       after the registers. The selection then sits on the output paths
+       (300 ps).
+   * - host TX (speed grade H2)
+     - The next values of ``host_tx_ready_q``, the count and the buffer
+       state are computed from registered state for each value of
+       ``host_tx_valid`` and ``host_tx_last``, so the inputs only select
+       late. The 300 ps carry two mux levels, the wire from the north edge
+       and about 90 ps of hold buffers, which leaves about 100 ps by
+       estimate.
+   * - TX leaf-gate enable
+     - ``buffer_ce`` becomes a register whose next value is decoded from the
+       next-state values, for the same access in the same cycle. All 24
+       leaf-gate enables are then flop outputs, and design review finding G2
+       no longer applies to the grade.
+   * - regional gate enable
+     - No RTL change. The copies take the port gates off the second stage's
+       load, and the five enables' slacks are reported by name as before.
+   * - servo, aligner, CRC, arbiters and others
+     - No RTL change. They are left to repair and to SLVT within the 25%
+       share.
+
+The host RX, host TX and TX leaf-gate changes were being written when this
+section was written. A first layout of the grade with only the reset copies
+and the time-of-day copy closed in the flow at +5.0 ps at SS after one
+repair round on the routed database, and sign-off's timing read +2.6 ps of
+setup and +10.0 ps of hold on it. The grade's final figures come from its
+layout with every change above.
+
+Power and goal
+~~~~~~~~~~~~~~
+
+The workload runs the same cycles at either grade, so the energy per cycle
+stays and the switching and internal power scale with the frequency, by
+711.111 / 640 = 1.111. Leakage does not scale. Sign-off adds the
+specification's fixed 3.0 mW for each 256x64 macro and 1.5 mW for each
+256x32 macro (60 mW) to the views' power, with no term for the clock or the
+activity, so the estimate keeps the 60 mW fixed. Release 2.0's figures are
+its release run (run record "Revision 2 layout").
+
+============================================= =========== ==========
+mW at TT over the workload                    Release 2.0 At 640 ps
+============================================= =========== ==========
+trunk, regional gates and leaf gates          0.235       0.261
+local trees                                   5.694       6.327
+registers                                     13.817      15.352
+other logic                                   4.595       5.106
+SRAM views                                    16.530      18.367
+switching and internal power                  40.871      45.412
+leakage                                       3.145       3.145
+SRAM arrays, specification's fixed figures    60.0        60.0
+total                                         104.02      108.56
+============================================= =========== ==========
+
+The class rows are each class's total less its leakage, and they add up to
+sign-off's internal and switching power (33.361 and 7.510 mW), which scale
+to 37.068 and 8.344 mW. The estimate leaves out the grade's added
+registers, about 430 of them (86 per lane for the RX host, 64 for the time
+of day, 8 reset copies and 8 TX enables), which at the registers' mean of
+0.96 uW each add about 0.4 mW. SLVT up to the 25% share adds at most
+about 0.3 mW of leakage at TT (about 19,000 cells at the 18 nW that each
+SLVT cell of release 1.1 leaked). With both the grade comes to about
+109.3 mW.
+
+================== =========================== ========= =============
+Figure             Release 2.0                 Estimate  Goal
+================== =========================== ========= =============
+power_mw           104.02 (release run of 2.0) 108.56    at most 112.0
+================== =========================== ========= =============
+
+The goal is revision 2's, so that the endpoint's power budget holds for
+either grade, and it leaves 3.4 mW over the estimate. If the arrays' real
+power followed the clock, their 60 mW would become 66.7 mW and the grade
+115.2 mW, over the goal. The specification gives the array figures without a
+frequency and sign-off holds them fixed, so the goal rests on that reading.
+Release 1.2's threshold recovery runs as a stage, as in revision 2.

@@ -36,16 +36,21 @@ def main():
     parser.add_argument("--label", default="")
     args = parser.parse_args()
 
-    rows = {name: [] for name, _ in CLASSES}
-    count = 0
+    # Keep the worst path to each endpoint, because the gate enables are
+    # listed twice, under the bound and among every gate
+    worst = {}
     with open(args.ends) as ends:
         for number, line in enumerate(ends, 1):
             fields = line.split()
             if len(fields) != 3:
                 sys.exit(f"trial classes: {args.ends}:{number}: cannot read '{line.rstrip()}'")
             slack = float(fields[0])
-            rows[classify(fields[1], fields[2])].append((slack, fields[1], fields[2]))
-            count += 1
+            if fields[2] not in worst or slack < worst[fields[2]][0]:
+                worst[fields[2]] = (slack, fields[1], fields[2])
+    rows = {name: [] for name, _ in CLASSES}
+    for slack, start, end in worst.values():
+        rows[classify(start, end)].append((slack, start, end))
+    count = len(worst)
     if count == 0:
         sys.exit(f"trial classes: {args.ends} has no endpoint")
 
