@@ -418,8 +418,13 @@ lane), the insertion as a share of the period, the beacon and APB reset
 lengths at a 5:1 beacon ratio, the testbench's clocks, the beacon and APB
 timing at 640 ps, and the SRAM views' least period (157 ps), and reported
 one high and two low findings. Their IDs repeat those of the review of the
-lane gate hold, so other documents name them speed grade H1 to H3. Further
-findings of the grade's review will be added to this table.
+lane gate hold, so other documents name them speed grade H1 to H3.
+
+A second reviewer, who had no part in the plan or the change, then worked
+concrete cases through the plan's new section and the RTL patch: the
+sustained workload first, then limits, errors and mode changes, then every
+budget, which it recomputed without a fault. It reported three medium and
+three low findings (H4 to H9), all fixed as below.
 
 .. list-table::
    :header-rows: 1
@@ -470,3 +475,59 @@ findings of the grade's review will be added to this table.
      - The 48-cycle minimum stays. The grade's figures stand beside release
        2.0's, with the margin stated.
      - Testbench reset runs at ``+period_ns=0.64`` (``make grade-test``)
+   * - H4
+     - The reset synchronizer built its copies of the second stage in every
+       instance. The beacon and APB synchronizers each held one kept copy
+       that drove nothing and was reset by their reset inputs, which the
+       crossing entries do not list.
+     - medium
+     - The copies are built only where the instance asks for them (the core
+       synchronizer, eight copies). The count of added registers is 87 a
+       lane, 64 for the time of day and 8 reset copies.
+     - Synthesis of the grade: no copy under ``u_bcn_reset`` or
+       ``u_apb_reset``; sign-off's crossings check
+   * - H5
+     - The TX host selected its next state by indexing with
+       ``{host_tx_valid, host_tx_last}``. In a four-state chip simulation
+       where the host leaves ``host_tx_last`` unknown with valid low, or
+       either input unknown during the core reset, the whole state and
+       ``host_tx_ready`` went unknown and stayed so. Release 2.0 stays
+       known in both cases.
+     - medium
+     - The selection is written with conditionals, so that equal options
+       merge to a known value and every option is zero in reset.
+     - ``make grade-test`` and ``make grade-lockstep``; four-state bench runs
+       of sign-off on the grade's RTL
+   * - H6
+     - The integration notes' scan figures (15,926 flops in 22 chains,
+       longest chain 881 flops, a full load of 8.81 us) are release 2.0's.
+       The grade adds 420 scan flops and 8 reset copies outside the chains,
+       so a test program built from those figures loads the longest chains
+       short.
+     - medium
+     - The notes give the grade's chain lengths and load time from its
+       routed netlist.
+     - ``make check-scan`` and ``make scan-shift`` on the grade's layout,
+       which read the chains from its netlist
+   * - H7
+     - LATENCY_COMP counts core cycles, while the beacon path's delay is
+       fixed in time. A value of 1,000 cycles set for 711 ns of path at
+       1.40625 GHz leaves the time of day 111 cycles off at 1.5625 GHz.
+     - low
+     - The plan and the integration notes state that LATENCY_COMP must be
+       calibrated again for the grade.
+     - Documents only
+   * - H8
+     - The plan said that two classes fail in the trial, while its table
+       shows the time-of-day class at +5.1 ps with no failing endpoint, and
+       its delay breakdown for that path left about 45 ps, not 5.1 ps.
+     - low
+     - The text says the class came within 5.1 ps, with a breakdown that
+       adds up to the measured path.
+     - Run record "Speed grade trial"
+   * - H9
+     - The plan cited the run record "Speed grade trial" and a first
+       layout's figures that no run record or row held.
+     - low
+     - Run record "Speed grade trial" with its rows in the run table.
+     - Run record "Speed grade trial"

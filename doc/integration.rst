@@ -252,7 +252,10 @@ whole sign-off of release 3.0 holds ports, pins, pin order and outline to
 release 2.0's final DEF in its ``frozen`` check, so the chip can take either
 grade in the same place. Software cannot tell the grades apart by the ID.
 Time of day, timestamps and link latencies count ``core_clk`` cycles, so
-every endpoint of one fabric must run the same grade.
+every endpoint of one fabric must run the same grade. LATENCY_COMP counts core
+cycles while the beacon path's delay is fixed in time, so you must calibrate
+it again for the grade (1,000 cycles at 1.40625 GHz are 1,111 at
+1.5625 GHz).
 
 The views of release 3.0 are built from its database by::
 

@@ -1191,7 +1191,9 @@ shrinks with the slot. The advance is held to 64 x G bits, and a bit now
 lasts 10.0 ps, so at the default guard the advance covers up to 10.24 ns of
 path skew. Time of day, timestamps, link latency
 and LATENCY_COMP count core cycles, so every endpoint of one fabric must run
-the same grade.
+the same grade. The beacon path's delay is fixed in time, so LATENCY_COMP
+must be calibrated again for the grade: a value of 1,000 cycles set at
+1.40625 GHz stands for 1,111 cycles at 1.5625 GHz.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -1422,22 +1424,25 @@ the flow's report (-4.7 against -2.8 ps at ``host_rx_valid[3]``), and counts
      - 6.3
      - ``sd_tx_ready[2]`` to ``g_lane[2].u_tx.sd_tx_data_q[16]``
 
-The listing adds every clock gate's enable to the endpoints under 32 ps, so
-a regional gate under 32 ps appears in it twice. The table counts each
-once: all five regional gates read -0.1 to 12.3 ps, and every worst path to
-them starts at the core reset synchronizer, which opens the gates during
-reset, and not at the enable flops.
+The listing adds every clock gate's enable to the endpoints under 32 ps and
+counts each endpoint once, at its worst path. All five regional gates read
+-0.1 to 12.3 ps, and every worst path to them starts at the core reset
+synchronizer, which opens the gates during reset, and not at the enable
+flops.
 
-Two classes fail for the same reason, distance from a register with
-internal loads. ``host_rx_valid``, ``host_tx_ready``, ``sd_tx_valid`` and
-``sd_rx_ready`` are each the AND of a port register and the synchronized
-core reset, so they fall with the reset input. The synchronizer's second
-stage drives the resets of the whole core, so its path to the north and
-south pins runs through a long buffer tree: 55 ps of clock-to-output, about
-190 ps of buffers and wire, then the port, against 300 ps. ``tod_time`` is
-driven by the count register ``tod_value``, which has loads inside the
-control region: 65 ps of clock-to-output and about 120 ps of buffers and
-wire to the west pins, against 230 ps.
+The reset class fails, and the time-of-day class comes within 5.1 ps, for
+the same reason: distance from a register with internal loads.
+``host_rx_valid``, ``host_tx_ready``, ``sd_tx_valid`` and ``sd_rx_ready`` are
+each the AND of a port register and the synchronized core reset, so they
+fall with the reset input. The synchronizer's second stage drives the resets
+of the whole core, so its path to the north and south pins runs through a
+long buffer tree: 55 ps of clock-to-output, about 190 ps of buffers and
+wire, then the port, against 300 ps. ``tod_time`` is driven by the count
+register ``tod_value``, which has loads inside the control region. Its clock
+arrives 54.6 ps after the reference register's, and clock-to-output (65 ps)
+with an inverter, a buffer and the wire to the west pins (121 ps) take
+186 ps. Against the 230 ps budget less that lateness, with 15.4 ps of
+common-path credit, 5.1 ps are left.
 
 Fixes by path class
 ~~~~~~~~~~~~~~~~~~~
@@ -1455,7 +1460,7 @@ behaviour and the servo's 7 cycles.
      - Change in ``grade/speed_grade.patch``
    * - reset fanout to port registers
      - The core reset synchronizer gets eight copies of its second stage,
-       ``u_core_reset.copy_stage2[0]`` to ``[7]``, one for each lane's north
+       ``u_core_reset.g_copies.copy_stage2[0]`` to ``[7]``, one for each lane's north
        port gates and one for each lane's south port gates. Each takes the
        first stage as the second stage does, so all release on the same
        edge. Synthesis merges equal registers, so the copies are kept apart
@@ -1526,8 +1531,8 @@ total                                         104.02      108.56
 The class rows are each class's total less its leakage, and they add up to
 sign-off's internal and switching power (33.361 and 7.510 mW), which scale
 to 37.068 and 8.344 mW. The estimate leaves out the grade's added
-registers, about 430 of them (86 per lane for the RX host, 64 for the time
-of day, 8 reset copies and 8 TX enables), which at the registers' mean of
+registers, 428 of them (87 a lane for the RX host with its ready register,
+64 for the time of day, 8 reset copies and 8 TX enables), which at the registers' mean of
 0.96 uW each add about 0.4 mW. SLVT up to the 25% share adds at most
 about 0.3 mW of leakage at TT (about 19,000 cells at the 18 nW that each
 SLVT cell of release 1.1 leaked). With both the grade comes to about

@@ -32,3 +32,8 @@ rev2-route,routing,265 x 166,2.5,0.0,4.9,0,0,,,,,Revision 2 layout
 rev2-eco,eco,265 x 166,8.4,0.0,10.5,0,0,,,,,Revision 2 layout
 rev2-finish,finish,265 x 166,15.2,0.0,11.7,0,0,26056,61.8,,1.7,Revision 2 layout
 rev2-signoff,signoff,265 x 166,8.9,0.0,11.4,0,0,26056,61.8,64452,1.7,Revision 2 layout
+grade-trial-synth,synthesis,,,,,,,,,64756,,Speed grade trial
+grade-trial-place,placement,265 x 166,-0.9,,,,,,,,,Speed grade trial
+grade-trial-tree,cts,265 x 166,-2.8,-16.3,19.8,,,,,,,Speed grade trial
+grade-lead-finish,finish,265 x 166,5.0,0.0,8.8,0,0,26264,62.3,,,Speed grade trial
+grade-lead-signoff,signoff,265 x 166,2.6,0.0,10.0,,,,,,,Speed grade trial

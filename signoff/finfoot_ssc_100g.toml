@@ -38,7 +38,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.copy_stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.g_copies.copy_stage2"]
 modes = ["func"]
 reason = "the core reset input asserts the core reset synchronizer and its eight copies of the second stage for the port gates at once, and each is released on its second edge"
 
@@ -58,7 +58,7 @@ reason = "the APB reset input asserts the APB reset synchronizer at once and is 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_bcn_reset.stage2", "u_core_reset.stage2", "u_core_reset.copy_stage2"]
+from = ["u_bcn_reset.stage2", "u_core_reset.stage2", "u_core_reset.g_copies.copy_stage2"]
 modes = ["func"]
 reason = "the synchronized beacon reset reaches the core, and the synchronized core reset the APB bridge, each through a two-stage synchronizer of the receiving domain"
 
