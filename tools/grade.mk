@@ -10,10 +10,10 @@ GRADE_BUILD := $(BUILD)/100g
 GRADE_SOURCE := $(GRADE_BUILD)/src
 GRADE_SDC := $(GRADE_SOURCE)/constraints
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_SOURCE)/rtl SDC_DIR=$(GRADE_SDC) SIGNOFF_TIMING=1
-# The trial: release 2.0's RTL at the grade's period, to placement
+# The trial: release 2.0's RTL at the grade's period, through the clock tree
 GRADE_TRIAL_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD)/trial RTL_DIR=$(REV2_SOURCE)/rtl SDC_DIR=$(GRADE_SDC)
 
-.PHONY: grade grade-source grade-test grade-trial grade-trial-report grade-route grade-handoff grade-handoff-release
+.PHONY: grade grade-source grade-test grade-trial grade-route grade-handoff grade-handoff-release
 
 grade-source: rev2-source
 	$(call run_stage,grade_source,grade/source.sh $(GRADE_PATCH) constraints/func.sdc constraints/scan.sdc \
@@ -24,8 +24,19 @@ grade-source: rev2-source
 grade-test: grade-source
 	$(MAKE) --no-print-directory -C $(GRADE_SOURCE) BUILD=build BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) test
 
+# The trial's endpoints under 32 ps at SS by class, at placement and behind
+# the built tree
+GRADE_TRIAL := $(GRADE_BUILD)/trial
+GRADE_TRIAL_ENDS = PNR_DIR=$(GRADE_TRIAL)/pnr SDC_DIR=$(GRADE_SDC) ENDS_BOUND=32 $(LAYOUT) -threads $(THREADS) -no_splash -exit
+
 grade-trial: grade-source
-	$(GRADE_TRIAL_MAKE) place
+	$(GRADE_TRIAL_MAKE) cts
+	ENDS_DB=$(GRADE_TRIAL)/pnr/4_place.odb ENDS_TREE=0 ENDS_FILE=$(GRADE_TRIAL)/ends_place.txt $(GRADE_TRIAL_ENDS) grade/trial_ends.tcl \
+	  > $(GRADE_TRIAL)/ends_place.log 2>&1 || { tail -5 $(GRADE_TRIAL)/ends_place.log; exit 1; }
+	ENDS_DB=$(GRADE_TRIAL)/pnr/5_cts.odb ENDS_TREE=1 ENDS_FILE=$(GRADE_TRIAL)/ends_cts.txt $(GRADE_TRIAL_ENDS) grade/trial_ends.tcl \
+	  > $(GRADE_TRIAL)/ends_cts.log 2>&1 || { tail -5 $(GRADE_TRIAL)/ends_cts.log; exit 1; }
+	$(PYTHON) grade/trial_classes.py $(GRADE_TRIAL)/ends_place.txt --label placement | tee $(GRADE_TRIAL)/classes.txt
+	$(PYTHON) grade/trial_classes.py $(GRADE_TRIAL)/ends_cts.txt --label "behind the tree" | tee -a $(GRADE_TRIAL)/classes.txt
 
 # The flow from synthesis through detailed routing and its repair rounds
 grade-route: grade-source
