@@ -29,19 +29,24 @@ SIM_MODELS := tb/models/kit_cells.sv $(MODEL_FILES)
 lint: models
 	verilator --lint-only -Wall -Wno-fatal -Irtl $(RTL_FILES) $(SIM_MODELS) --top-module $(TOP)
 
-# Sign-off of the four releases: 1.0 built to GDS, 1.1 built as an ECO on
-# it, 1.2 as a power recovery on 1.1 and 2.0 (revision 2) laid out anew from
-# its RTL, each with its hand-off views, its whole sign-off run and every own
-# check on its layout. Each step runs even
-# after a failure, and the target fails unless all of them pass and every
-# verdict is PASS.
+# Sign-off of the five releases: 1.0 built to GDS, 1.1 built as an ECO on
+# it, 1.2 as a power recovery on 1.1, 2.0 (revision 2) and 3.0 (the
+# 1.5625 GHz grade) laid out anew from their RTL, each with its hand-off
+# views, its whole sign-off run and every own check on its layout. The
+# releases run SIGNOFF_PARALLEL at a time, each step runs even after a
+# failure, and the target fails unless all of them pass and every verdict is
+# PASS.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/full_eco1
 SIGNOFF_ECO2_OUT ?= $(BUILD)/signoff/full_eco2
 SIGNOFF_REV2_OUT ?= $(BUILD)/signoff/full_rev2
+SIGNOFF_GRADE_OUT ?= $(BUILD)/signoff/full_100g
+SIGNOFF_RESULTS := $(BUILD)/signoff/results
 SIGNOFF_JOBS ?= 8
+SIGNOFF_PARALLEL ?= 2
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-report utilization slvt-share check-floorplan check-scan scan-shift xcheck equiv
+SIGNOFF_RELEASES := 1.0 1.1 1.2 2.0 3.0
 
 # Own checks on the ECO layouts, which have no placement stage of their own:
 # the changed database stands for the placed one. Both are proved against
@@ -52,43 +57,70 @@ ECO2_CHECK_ARGS = BUILD=$(BUILD)/eco2 RTL_DIR=$(BUILD)/eco/src/rtl PLACED_DB=$(B
   CHECK_DB=$(BUILD)/eco2/pnr/6_power.odb SYNTH_SCRIPT=tools/eco_synth.tcl SYNTH_LIKE=$(BUILD)/eco/base/choices.txt \
   SYNTH_REFERENCE=$(BUILD)/eco/synth/finfoot_ssc.v
 REV2_CHECK_ARGS = BUILD=$(BUILD)/rev2 RTL_DIR=$(BUILD)/rev2/src/rtl
-REV2_OWN_CHECKS := rev2-clock-check rev2-clock-check-netlist
+REV2_OWN_CHECKS := rev2-clock-check rev2-clock-check-netlist rev2-clock-check-netlist-2state
+GRADE_CHECK_ARGS = BUILD=$(BUILD)/100g RTL_DIR=$(BUILD)/100g/src/rtl SDC_DIR=$(BUILD)/100g/src/constraints
+GRADE_OWN_CHECKS := grade-lockstep grade-clock-check grade-clock-check-netlist grade-clock-check-netlist-2state
 
-# Arguments: label, handoff target, configuration, out folder, make arguments
-# for the own checks
+# Run one step and add its line to the release's results. Arguments: label,
+# step name, command.
+define signoff_step
+	echo "signoff $(1): $(2)"; \
+	if $(3); then echo "$(1) $(2): PASS" >> $(SIGNOFF_RESULTS)/$(1).txt; \
+	else echo "$(1) $(2): FAIL" >> $(SIGNOFF_RESULTS)/$(1).txt; fi
+endef
+
+# Hand-off views, the whole run and the own checks of one release.
+# Arguments: label, handoff target, configuration, out folder, make
+# arguments for the own checks
 define signoff_release
-	echo "signoff $(1): hand-off views, which the whole run compares with the committed ones"; \
-	if $(MAKE) --no-print-directory $(2); then results="$$results\n$(1) handoff: PASS"; \
-	else results="$$results\n$(1) handoff: FAIL"; status=1; fi; \
-	echo "signoff $(1): whole run into $(4)"; \
-	signoff run $(3) -j $(SIGNOFF_JOBS) --out $(4) $(SIGNOFF_ARGS) 2>&1 | tee $(4).log; \
-	code=$${PIPESTATUS[0]}; \
+	@mkdir -p $(SIGNOFF_RESULTS) $(dir $(4)); rm -f $(SIGNOFF_RESULTS)/$(1).txt
+	@$(call signoff_step,$(1),handoff,$(MAKE) --no-print-directory $(2))
+	@echo "signoff $(1): whole run into $(4)"; \
+	signoff run $(3) -j $(SIGNOFF_JOBS) --out $(4) $(SIGNOFF_ARGS) > $(4).log 2>&1; code=$$?; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(4).log | tail -1); \
-	test $$code -eq 0 && test "$$(echo $$verdict | cut -d' ' -f2)" = PASS || status=1; \
-	results="$$results\n$(1) sign-off: $${verdict:-no verdict line (exit $$code)}"; \
-	for check in $(OWN_CHECKS); do \
-	  echo "signoff $(1): own check $$check"; \
-	  if $(MAKE) --no-print-directory $(5) $$check; then results="$$results\n$(1) $$check: PASS"; \
-	  else results="$$results\n$(1) $$check: FAIL"; status=1; fi; \
+	if [ $$code -eq 0 ] && [ "$$(echo $$verdict | cut -d' ' -f2)" = PASS ]; then result=PASS; else result=FAIL; fi; \
+	echo "$(1) sign-off: $$result: $${verdict:-no verdict line (exit $$code)}" >> $(SIGNOFF_RESULTS)/$(1).txt; \
+	echo "signoff $(1): $${verdict:-no verdict line (exit $$code)}"
+	@for check in $(OWN_CHECKS); do \
+	  $(call signoff_step,$(1),$$check,$(MAKE) --no-print-directory $(5) $$check); \
 	done
 endef
 
-signoff: gds eco eco2 rev2
-	@mkdir -p $(dir $(SIGNOFF_OUT)) $(dir $(SIGNOFF_ECO_OUT)) $(dir $(SIGNOFF_ECO2_OUT)) $(dir $(SIGNOFF_REV2_OUT))
-	@status=0; results=""; \
-	$(call signoff_release,1.0,handoff,signoff/$(TOP).toml,$(SIGNOFF_OUT),); \
-	$(call signoff_release,1.1,eco-handoff,signoff/$(TOP)_eco1.toml,$(SIGNOFF_ECO_OUT),$(ECO_CHECK_ARGS)); \
-	$(call signoff_release,1.2,eco2-handoff,signoff/$(TOP)_eco2.toml,$(SIGNOFF_ECO2_OUT),$(ECO2_CHECK_ARGS)); \
-	echo "signoff 1.2: own check equiv-netlist against release 1.1's netlist"; \
-	if $(MAKE) --no-print-directory $(ECO2_CHECK_ARGS) equiv-netlist EQUIV_GOLDEN=$(BUILD)/eco/pnr/final.v; \
-	then results="$$results\n1.2 equiv-netlist: PASS"; else results="$$results\n1.2 equiv-netlist: FAIL"; status=1; fi; \
-	$(call signoff_release,2.0,rev2-handoff,signoff/$(TOP)_rev2.toml,$(SIGNOFF_REV2_OUT),$(REV2_CHECK_ARGS)); \
-	for check in $(REV2_OWN_CHECKS); do \
-	  echo "signoff 2.0: own check $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then results="$$results\n2.0 $$check: PASS"; \
-	  else results="$$results\n2.0 $$check: FAIL"; status=1; fi; \
+.PHONY: $(addprefix signoff-,$(SIGNOFF_RELEASES))
+
+signoff-1.0: gds
+	$(call signoff_release,1.0,handoff,signoff/$(TOP).toml,$(SIGNOFF_OUT),)
+
+signoff-1.1: eco
+	$(call signoff_release,1.1,eco-handoff,signoff/$(TOP)_eco1.toml,$(SIGNOFF_ECO_OUT),$(ECO_CHECK_ARGS))
+
+signoff-1.2: eco2
+	$(call signoff_release,1.2,eco2-handoff,signoff/$(TOP)_eco2.toml,$(SIGNOFF_ECO2_OUT),$(ECO2_CHECK_ARGS))
+	@$(call signoff_step,1.2,equiv-netlist,$(MAKE) --no-print-directory $(ECO2_CHECK_ARGS) equiv-netlist EQUIV_GOLDEN=$(BUILD)/eco/pnr/final.v)
+
+signoff-2.0: rev2
+	$(call signoff_release,2.0,rev2-handoff,signoff/$(TOP)_rev2.toml,$(SIGNOFF_REV2_OUT),$(REV2_CHECK_ARGS))
+	@for check in $(REV2_OWN_CHECKS); do \
+	  $(call signoff_step,2.0,$$check,$(MAKE) --no-print-directory $$check); \
+	done
+
+signoff-3.0: grade
+	$(call signoff_release,3.0,grade-handoff,signoff/$(TOP)_100g.toml,$(SIGNOFF_GRADE_OUT),$(GRADE_CHECK_ARGS))
+	@for check in $(GRADE_OWN_CHECKS); do \
+	  $(call signoff_step,3.0,$$check,$(MAKE) --no-print-directory $$check); \
+	done
+
+# Every release, then one line a step; a release without results fails
+signoff:
+	@mkdir -p $(SIGNOFF_RESULTS); rm -f $(addprefix $(SIGNOFF_RESULTS)/,$(addsuffix .txt,$(SIGNOFF_RELEASES)))
+	-@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-,$(SIGNOFF_RELEASES))
+	@status=0; echo "== make signoff summary"; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  file=$(SIGNOFF_RESULTS)/$$release.txt; \
+	  if [ ! -s $$file ]; then echo "$$release: FAIL: no results (its build failed)"; status=1; continue; fi; \
+	  cat $$file; grep -q ': FAIL' $$file && status=1; \
+	  grep -q "^$$release sign-off: PASS" $$file || status=1; \
 	done; \
-	echo "== make signoff summary"; printf "$$results\n" | sed '/^$$/d'; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS"; else echo "MAKE SIGNOFF FAIL"; fi; \
 	exit $$status
 
