@@ -52,3 +52,18 @@ grade-handoff:
 
 grade-handoff-release:
 	$(GRADE_MAKE) handoff-release HANDOFF_COMMITTED=handoff/3.0
+
+# Release 2.0's SRAM clock check on the grade's RTL and final netlist, at
+# the grade's period
+GRADE_CLOCK_ARGS = SRAM_CLOCK_DIR=$(GRADE_BUILD)/clock_check BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)
+
+.PHONY: grade-clock-check grade-clock-check-netlist grade-clock-check-netlist-2state
+
+grade-clock-check:
+	$(MAKE) --no-print-directory rev2-clock-check SRAM_CLOCK_RTL_DIR=$(GRADE_SOURCE)/rtl $(GRADE_CLOCK_ARGS)
+
+grade-clock-check-netlist:
+	$(MAKE) --no-print-directory rev2-clock-check-netlist SRAM_CLOCK_NETLIST=$(GRADE_BUILD)/pnr/final.v $(GRADE_CLOCK_ARGS)
+
+grade-clock-check-netlist-2state:
+	$(MAKE) --no-print-directory rev2-clock-check-netlist-2state SRAM_CLOCK_NETLIST=$(GRADE_BUILD)/pnr/final.v $(GRADE_CLOCK_ARGS)
