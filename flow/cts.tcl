@@ -129,6 +129,7 @@ report_scenes tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+keep_input_buffers
 detailed_placement
 check_placement -verbose
 

@@ -51,6 +51,7 @@ if {$missing} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $eco_hold_margin
+  keep_input_buffers
 
   # Legalize with the untouched cells locked, so that only new and resized
   # cells move

@@ -48,3 +48,30 @@ proc read_wires {spef} {
     read_constraints_after_tree
   }
 }
+
+# Put a buffer back between each input port and logic that repair left on
+# it, where the settings ask for it
+proc keep_input_buffers {} {
+  if {!$::keep_input_buffers} {
+    return
+  }
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell $::input_buffer_cell -net [get_nets [$net getName]] -buffer_name input_kept
+      puts "input buffers: [$bterm getName] buffered again"
+      incr count
+    }
+  }
+  puts "input buffers: $count ports buffered again"
+}

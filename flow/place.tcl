@@ -26,6 +26,7 @@ repair_design
 
 # Setup repair on placement wires, then legal rows
 repair_timing -setup
+keep_input_buffers
 detailed_placement
 improve_placement
 check_placement -verbose

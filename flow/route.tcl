@@ -25,6 +25,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+keep_input_buffers
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

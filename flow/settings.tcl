@@ -118,6 +118,13 @@ set eco_hold_target 6.0
 # rebuild to the same layouts.
 set signoff_timing [expr {[info exists ::env(SIGNOFF_TIMING)] && $::env(SIGNOFF_TIMING)}]
 
+# Input buffers after repair. Setup repair can fold a port's input buffer
+# into the logic behind it, which sign-off's electrical check fails
+# (host_tx_valid[3] in the grade's first layout). With KEEP_INPUT_BUFFERS
+# set, the stages put a buffer back after each repair.
+set keep_input_buffers [expr {[info exists ::env(KEEP_INPUT_BUFFERS)] && $::env(KEEP_INPUT_BUFFERS)}]
+set input_buffer_cell BUFx4_ASAP7_75t_R
+
 # Revision 2's rounds after its threshold recovery repair setup to 15 ps.
 # With the 5 ps above, sign-off read -1.2 ps on the port path from
 # host_tx_valid[1] to host_tx_ready_q, where the flow read 8.4 ps.
