@@ -53,7 +53,7 @@ synth:
 
 # Layout stages, one laypnr session each
 LAYOUT_HOOKS := tools/hooks
-LAYOUT_RUN = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(if $(SIGNOFF_TIMING),SIGNOFF_TIMING=$(SIGNOFF_TIMING) )$(LAYOUT) -threads $(THREADS) -no_splash -exit
+LAYOUT_RUN = PNR_DIR=$(PNR_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(if $(SIGNOFF_TIMING),SIGNOFF_TIMING=$(SIGNOFF_TIMING) )$(if $(KEEP_INPUT_BUFFERS),KEEP_INPUT_BUFFERS=$(KEEP_INPUT_BUFFERS) )$(LAYOUT) -threads $(THREADS) -no_splash -exit
 FLOW_COMMON := flow/settings.tcl flow/libraries.tcl $(if $(SIGNOFF_TIMING),flow/extract.tcl)
 
 floorplan: synth

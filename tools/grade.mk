@@ -9,7 +9,7 @@ GRADE_PERIOD_NS := 0.64
 GRADE_BUILD := $(BUILD)/100g
 GRADE_SOURCE := $(GRADE_BUILD)/src
 GRADE_SDC := $(GRADE_SOURCE)/constraints
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_SOURCE)/rtl SDC_DIR=$(GRADE_SDC) SIGNOFF_TIMING=1
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) RTL_DIR=$(GRADE_SOURCE)/rtl SDC_DIR=$(GRADE_SDC) SIGNOFF_TIMING=1 KEEP_INPUT_BUFFERS=1
 # The trial: release 2.0's RTL at the grade's period, through the clock tree
 GRADE_TRIAL_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD)/trial RTL_DIR=$(REV2_SOURCE)/rtl SDC_DIR=$(GRADE_SDC)
 

@@ -45,7 +45,7 @@ rev2-downsize: rev2-def
 # that the recovery is timed, as release 1.2's was, on the extraction of a
 # filled layout, and its margins compare with the final one like for like
 REV2_BASE := $(PNR_DIR)/base
-REV2_BASE_RUN = PNR_DIR=$(REV2_BASE) SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(if $(SIGNOFF_TIMING),SIGNOFF_TIMING=$(SIGNOFF_TIMING) )\
+REV2_BASE_RUN = PNR_DIR=$(REV2_BASE) SYNTH_NETLIST=$(SYNTH_NETLIST) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(if $(SIGNOFF_TIMING),SIGNOFF_TIMING=$(SIGNOFF_TIMING) )$(if $(KEEP_INPUT_BUFFERS),KEEP_INPUT_BUFFERS=$(KEEP_INPUT_BUFFERS) )\
   $(LAYOUT) -threads $(THREADS) -no_splash -exit
 
 rev2-base:
