@@ -38,9 +38,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.g_copies.copy_stage2"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset.g_copies.copy_stage3"]
 modes = ["func"]
-reason = "the core reset input asserts the core reset synchronizer and its eight copies of the second stage for the port gates at once, and each is released on its second edge"
+reason = "the core reset input asserts the core reset synchronizer and the eight copies of its output for the port gates at once; the synchronizer is released on its second edge and the copies one edge later"
 
 [[crossing]]
 scheme = "reset"
@@ -58,7 +58,7 @@ reason = "the APB reset input asserts the APB reset synchronizer at once and is 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_bcn_reset.stage2", "u_core_reset.stage2", "u_core_reset.g_copies.copy_stage2"]
+from = ["u_bcn_reset.stage2", "u_core_reset.stage2"]
 modes = ["func"]
 reason = "the synchronized beacon reset reaches the core, and the synchronized core reset the APB bridge, each through a two-stage synchronizer of the receiving domain"
 
@@ -103,7 +103,7 @@ reason = "read data and error are held from the acknowledge until the request fa
 
 # Activity for power from the sustained workload run
 [power]
-workload = "test=workload +period_ns=0.64"
+workload = "test=workload,period_ns=0.64"
 
 # Inputs that the function does not need
 [[allow]]
