@@ -482,7 +482,9 @@ three low findings (H4 to H9), all fixed as below.
        crossing entries do not list.
      - medium
      - The copies are built only where the instance asks for them (the core
-       synchronizer, eight copies). The count of added registers is 87 a
+       synchronizer, eight copies). Sign-off's crossings check then showed
+       that a synchronizer's first stage may feed one flop only, so the
+       copies take the second stage instead. The count of added registers is 87 a
        lane, 64 for the time of day and 8 reset copies.
      - Synthesis of the grade: no copy under ``u_bcn_reset`` or
        ``u_apb_reset``; sign-off's crossings check
