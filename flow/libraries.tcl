@@ -50,14 +50,20 @@ proc read_wires {spef} {
 }
 
 # Put a buffer back between each input port and logic that repair left on
-# it, where the settings ask for it
+# it, where the settings ask for it. Clock inputs keep their trees.
 proc keep_input_buffers {} {
   if {!$::keep_input_buffers} {
     return
   }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set count 0
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT"} {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
       continue
     }
     set net [$bterm getNet]
