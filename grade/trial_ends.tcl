@@ -6,11 +6,16 @@ set pnr_dir $::env(PNR_DIR)
 read_db $::env(ENDS_DB)
 source flow/scenes.tcl
 
-# Time behind the built tree, as the flow does after it
+# Time behind the built tree, as the flow does after it, on extracted
+# wires where a SPEF is given
+if {[info exists ::env(ENDS_SPEF)]} {
+  read_spef $::env(ENDS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 if {$::env(ENDS_TREE)} {
   read_constraints_after_tree
 }
-estimate_parasitics -placement
 
 # List every failing or near endpoint with the worst path to it
 set bound $::env(ENDS_BOUND)
