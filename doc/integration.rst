@@ -632,7 +632,14 @@ Chains   Clock        Region           Flops              Inverting
 ======== ============ ================ ================== =========
 
 The longest chain has 881 flops, so a full load takes 881 shift cycles, or
-8.81 us at 100 MHz. The ``core_clk`` chains reach their flops through the
+8.81 us at 100 MHz.
+
+Release 3.0 keeps the 22 chains, their clocks and regions, and holds
+16,350 flops in them. Its eight copies of the core reset's output stay off
+the chains with the synchronizers, so 23 flops are not scanned. The control
+chains 0 and 1 hold 915 flops each, the lane chains 828 or 829, and chains
+18 to 21 are as above, traced by ``make check-scan`` on the grade's placed
+database. A full load takes 915 shift cycles, or 9.15 us at 100 MHz. The ``core_clk`` chains reach their flops through the
 regional gates, which ``test_mode`` holds open. The scan port budgets are
 given under Port budgets.
 
