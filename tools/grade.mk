@@ -67,3 +67,35 @@ grade-clock-check-netlist:
 
 grade-clock-check-netlist-2state:
 	$(MAKE) --no-print-directory rev2-clock-check-netlist-2state SRAM_CLOCK_NETLIST=$(GRADE_BUILD)/pnr/final.v $(GRADE_CLOCK_ARGS)
+
+# Power tables of the grade's run record against release 2.0: both SS
+# reports, then 2.0 against 3.0 by threshold and class, and the grade's
+# SRAM classes at its clock. Point POWER_SIGNOFF_3_0 at another whole run
+# of the grade's configuration where the release run is not there yet.
+POWER_SIGNOFF_3_0 ?= $(BUILD)/signoff/full_100g
+GRADE_TABLES ?= $(GRADE_BUILD)/tables
+GRADE_CLOCK_HZ := 1.5625e9
+GRADE_TABLES_INPUTS = $(foreach pnr,$(REV2_BUILD)/pnr $(GRADE_BUILD)/pnr,$(pnr)/7_finish.odb $(pnr)/7_finish.spef) \
+  $(foreach run,$(POWER_SIGNOFF_2_0) $(POWER_SIGNOFF_3_0),$(run)/power/instances.tsv $(run)/activity/activity.tcl)
+
+.PHONY: grade-tables-record
+
+grade-tables-record:
+	@missing=0; \
+	for input in $(GRADE_TABLES_INPUTS); do \
+	  if [ ! -s $$input ]; then echo "grade tables: missing input $$input"; missing=1; fi; \
+	done; \
+	test $$missing -eq 0
+	@mkdir -p $(GRADE_TABLES)
+	$(MAKE) --no-print-directory eco2-power-report POWER_CORNER=SS POWER_PNR=$(REV2_BUILD)/pnr POWER_OUTPUT=$(GRADE_TABLES)/2.0_SS
+	$(MAKE) --no-print-directory eco2-power-report POWER_CORNER=SS POWER_PNR=$(GRADE_BUILD)/pnr POWER_OUTPUT=$(GRADE_TABLES)/3.0_SS \
+	  SDC_DIR=$(GRADE_SDC)
+	@echo "grade tables: 2.0 -> 3.0 by threshold and class"
+	$(POWER_TABLE) compare $(GRADE_TABLES)/2.0_SS.cells.tsv $(POWER_SIGNOFF_2_0)/power/instances.tsv $(GRADE_TABLES)/2.0_SS.instances.json \
+	  $(GRADE_TABLES)/3.0_SS.cells.tsv $(POWER_SIGNOFF_3_0)/power/instances.tsv $(GRADE_TABLES)/3.0_SS.instances.json 2.0 3.0 \
+	  > $(GRADE_TABLES)/compare.rst.tmp
+	mv $(GRADE_TABLES)/compare.rst.tmp $(GRADE_TABLES)/compare.rst
+	$(POWER_TABLE) sram $(POWER_SIGNOFF_3_0)/power/instances.tsv $(POWER_SIGNOFF_3_0)/activity/activity.tcl $(GRADE_CLOCK_HZ) 3.0 \
+	  > $(GRADE_TABLES)/sram_3.0.rst.tmp
+	mv $(GRADE_TABLES)/sram_3.0.rst.tmp $(GRADE_TABLES)/sram_3.0.rst
+	@echo "grade tables: $(GRADE_TABLES)"
