@@ -14,6 +14,21 @@ finfoot_ssc,setup_slack_ns,0.012855
 finfoot_ssc,synth_cells,63968
 finfoot_ssc,timed_endpoints,68152
 finfoot_ssc,wire_length_um,606435
+finfoot_ssc_100g,bench_payload_words_per_slot,227
+finfoot_ssc_100g,bench_servo_latency_cycles,7
+finfoot_ssc_100g,cell_area_um2,11960.5
+finfoot_ssc_100g,core_area_um2,43002.3
+finfoot_ssc_100g,die_area_um2,43990
+finfoot_ssc_100g,excepted_endpoints,10240
+finfoot_ssc_100g,exceptions,32
+finfoot_ssc_100g,hold_slack_ns,0.010178
+finfoot_ssc_100g,max_delays_ns,13.84
+finfoot_ssc_100g,period_ns,0.64
+finfoot_ssc_100g,power_mw,106.764
+finfoot_ssc_100g,setup_slack_ns,0.014851
+finfoot_ssc_100g,synth_cells,66010
+finfoot_ssc_100g,timed_endpoints,69936
+finfoot_ssc_100g,wire_length_um,592693
 finfoot_ssc_eco1,bench_payload_words_per_slot,227
 finfoot_ssc_eco1,bench_servo_latency_cycles,7
 finfoot_ssc_eco1,cell_area_um2,11712.8
