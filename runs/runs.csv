@@ -37,3 +37,7 @@ grade-trial-place,placement,265 x 166,-0.9,,,,,,,,,Speed grade trial
 grade-trial-tree,cts,265 x 166,-2.8,-16.3,19.8,,,,,,,Speed grade trial
 grade-lead-finish,finish,265 x 166,5.0,0.0,8.8,0,0,26264,62.3,,,Speed grade trial
 grade-lead-signoff,signoff,265 x 166,2.6,0.0,10.0,,,,,,,Speed grade trial
+grade-tree,cts,265 x 166,-7.6,-14.0,16.0,,,,,,,Speed grade layout
+grade-route,routing,265 x 166,7.8,0.0,10.2,0,0,,,,,Speed grade layout
+grade-finish,finish,265 x 166,13.4,0.0,10.2,0,0,26306,62.4,,2.8,Speed grade layout
+grade-signoff,signoff,265 x 166,14.9,0.0,10.2,0,0,,61.2,66010,2.8,Speed grade layout
