@@ -240,10 +240,11 @@ integration the following changed:
 - The timing models, netlist, SPEF, GDS and clock-tree report come from the
   grade's own layout (``handoff/3.0/``). Take the 3.0 Liberty files with the
   3.0 GDS.
-- Power at TT over the workload is estimated at 108.6 mW before the layout,
-  against 104.02 mW read on release 2.0, and the grade's sign-off holds it
-  to at most 112.0 mW. The estimate keeps the specification's 60 mW for the
-  SRAM arrays fixed.
+- Power at TT over the workload reads 106.76 mW in the grade's whole
+  sign-off run (run record "Speed grade layout"), against 104.02 mW in
+  release 2.0's release run, an estimate of 108.6 mW before the layout and
+  a goal of at most 112.0 mW. The specification's 60 mW for the SRAM
+  arrays is counted as fixed.
 
 The function, the registers and the ID (``8'h02``, as release 2.0), the
 modes, the port budgets, the reset lengths in cycles, the outline, keep-out,
@@ -386,12 +387,14 @@ the block's ports are clocked together with the block's own.
 Clock        Frequency   Source                           SS (ps)  TT (ps)  FF (ps)
 ============ =========== ================================ ======== ======== ========
 ``core_clk`` 1.40625 GHz chip PLL, the line rate over 64     348.0    267.3    222.1
-``core_clk`` 1.5625 GHz  release 3.0, as above
+``core_clk`` 1.5625 GHz  release 3.0, as above               343.1    265.0    221.0
 ``bcn_clk``  312.5 MHz   timing channel's 10 Gb/s CDR         96.9     71.1     57.2
 ``apb_pclk`` 100 MHz     configuration bus                    83.6     64.5     54.3
 ============ =========== ================================ ======== ======== ========
 
-The same run found the 1,334 core port registers within 6.9 ps of the mean at
+The release 3.0 row is the mean of the clock report of its final database
+(``handoff/3.0/finfoot_ssc_clock.rpt``), which sign-off's whole run read
+as 343.1 ps at SS too. The same release 1.0 run found the 1,334 core port registers within 6.9 ps of the mean at
 SS, 9.2 ps at TT and 11.8 ps at FF, and the beacon and APB port registers
 within 1.2 ps at every corner. In scan shift mode all three clock ports carry
 the 100 MHz tester clock, and the arrivals are the same. The clock-tree
