@@ -144,7 +144,7 @@ lane2    132.8, 122.6   131.6, 83.9    103.0          241.5
 lane3    221.6, 149.4   100.0, 73.0    45.6           241.3
 ======== ============== ============== ============== ==============
 
-Every TX leaf gate's enable is now a flop output and keeps 222 ps or more;
+Every TX leaf gate's enable is now a flop output and keeps 238.8 ps or more;
 release 2.0's least, lane 3's ``u_buffer0`` from ``write_valid_q``, had
 45.6 ps.
 
