@@ -498,8 +498,9 @@ three low findings (H4 to H9), all fixed as below.
      - medium
      - The selection is written with conditionals, so that equal options
        merge to a known value and every option is zero in reset.
-     - ``make grade-test`` and ``make grade-lockstep``; four-state bench runs
-       of sign-off on the grade's RTL
+     - ``make grade-test`` and ``make grade-lockstep`` for the function. No
+       run drives ``host_tx_last`` unknown, so the case itself rests on the
+       conditional operators' merge of equal options and is not simulated
    * - H6
      - The integration notes' scan figures (15,926 flops in 22 chains,
        longest chain 881 flops, a full load of 8.81 us) are release 2.0's.
