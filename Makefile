@@ -104,7 +104,8 @@ signoff-2.0: rev2
 	  $(call signoff_step,2.0,$$check,$(MAKE) --no-print-directory $$check); \
 	done
 
-signoff-3.0: grade
+# The grade's frozen check compares it with release 2.0's final DEF
+signoff-3.0: grade rev2
 	$(call signoff_release,3.0,grade-handoff,signoff/$(TOP)_100g.toml,$(SIGNOFF_GRADE_OUT),$(GRADE_CHECK_ARGS))
 	@for check in $(GRADE_OWN_CHECKS); do \
 	  $(call signoff_step,3.0,$$check,$(MAKE) --no-print-directory $$check); \
