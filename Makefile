@@ -98,13 +98,14 @@ signoff-1.2: eco2
 	$(call signoff_release,1.2,eco2-handoff,signoff/$(TOP)_eco2.toml,$(SIGNOFF_ECO2_OUT),$(ECO2_CHECK_ARGS))
 	@$(call signoff_step,1.2,equiv-netlist,$(MAKE) --no-print-directory $(ECO2_CHECK_ARGS) equiv-netlist EQUIV_GOLDEN=$(BUILD)/eco/pnr/final.v)
 
-signoff-2.0: rev2
+# Each frozen check reads the release before: 1.1's and 1.2's are built on
+# it, and 2.0 and 3.0 need it built
+signoff-2.0: rev2 eco2
 	$(call signoff_release,2.0,rev2-handoff,signoff/$(TOP)_rev2.toml,$(SIGNOFF_REV2_OUT),$(REV2_CHECK_ARGS))
 	@for check in $(REV2_OWN_CHECKS); do \
 	  $(call signoff_step,2.0,$$check,$(MAKE) --no-print-directory $$check); \
 	done
 
-# The grade's frozen check compares it with release 2.0's final DEF
 signoff-3.0: grade rev2
 	$(call signoff_release,3.0,grade-handoff,signoff/$(TOP)_100g.toml,$(SIGNOFF_GRADE_OUT),$(GRADE_CHECK_ARGS))
 	@for check in $(GRADE_OWN_CHECKS); do \
