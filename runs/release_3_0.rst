@@ -37,7 +37,8 @@ signoff``'s split into one target per release: release 2.0's ``frozen``
 check reads release 1.2's final DEF, which that target did not build, and
 its whole run failed there (30 passed; failed: frozen). Its hand-off views
 and every own check passed, among them the SRAM clock checks on RTL and
-netlist. ``make signoff`` now builds each release's predecessor first.
+final netlist in both simulators (``rev2-clock-check-netlist-2state`` with
+the two-state models included). ``make signoff`` now builds each release's predecessor first.
 
 Not run: ``make signoff`` over all five releases from one clean checkout,
 so release 3.0 is not marked. Releases 1.0 to 2.0 were rebuilt in a
