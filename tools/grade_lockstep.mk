@@ -12,11 +12,16 @@ GRADE_LOCKSTEP_BENCH = $(addprefix $(REV2_SOURCE)/,$(BENCH_FILES) $(BENCH_INCLUD
 GRADE_LOCKSTEP_MODELS = $(REV2_SOURCE)/tb/models/kit_cells.sv $(REV2_BUILD)/models/fakeram_256x64.v \
   $(REV2_BUILD)/models/fakeram7_256x32.v
 
-.PHONY: grade-lockstep
+.PHONY: grade-lockstep grade-lockstep-models
+
+# Release 2.0's SRAM models in its own build folder, which a clean checkout
+# has not made before this check
+grade-lockstep-models:
+	@$(MAKE) --no-print-directory BUILD=$(REV2_BUILD) $(filter $(REV2_BUILD)/models/%,$(GRADE_LOCKSTEP_MODELS)) > /dev/null
 
 # Stop with a FAIL line on a missing input, then write the wrapper and
 # both prefixed copies
-grade-lockstep:
+grade-lockstep: grade-lockstep-models
 	@for file in $(GRADE_LOCKSTEP_RTL)/finfoot_ssc.sv $(GRADE_LOCKSTEP_REFERENCE)/finfoot_ssc.sv \
 	    $(GRADE_LOCKSTEP_BENCH) $(GRADE_LOCKSTEP_MODELS); do \
 	  test -f $$file || { echo "grade lockstep: no $$file"; echo "GRADE LOCKSTEP FAIL"; exit 1; }; \
