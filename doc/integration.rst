@@ -241,7 +241,8 @@ integration the following changed:
   grade's own layout (``handoff/3.0/``). Take the 3.0 Liberty files with the
   3.0 GDS.
 - Power at TT over the workload reads 106.76 mW in the grade's whole
-  sign-off run (run record "Speed grade layout"), against 104.02 mW in
+  sign-off run (run record "Speed grade layout") and in its release run on
+  commit 42b88d5 (run record "Release 3.0 sign-off"), against 104.02 mW in
   release 2.0's release run, an estimate of 108.6 mW before the layout and
   a goal of at most 112.0 mW. The specification's 60 mW for the SRAM
   arrays is counted as fixed.

@@ -42,3 +42,4 @@ grade-route,routing,265 x 166,7.8,0.0,10.2,0,0,,,,,Speed grade layout
 grade-finish,finish,265 x 166,13.4,0.0,10.2,0,0,26306,62.4,,2.8,Speed grade layout
 grade-signoff,signoff,265 x 166,14.9,0.0,10.2,0,0,,61.2,66010,2.8,Speed grade layout
 grade-release,signoff,265 x 166,14.9,0.0,10.2,0,0,,61.2,66010,2.8,Release 3.0 sign-off
+grade-release-42b88d5,signoff,265 x 166,14.9,0.0,10.2,0,0,,61.2,66010,2.8,Release 3.0 sign-off
