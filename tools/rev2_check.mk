@@ -1,7 +1,8 @@
 # SRAM leaf clock gate check of revision 2 in Verilator and in Poppy
 
+SRAM_CLOCK_SOURCE ?= $(REV2_SOURCE)
 SRAM_CLOCK_DIR ?= $(REV2_BUILD)/clock_check
-SRAM_CLOCK_RTL_DIR ?= $(REV2_SOURCE)/rtl
+SRAM_CLOCK_RTL_DIR ?= $(SRAM_CLOCK_SOURCE)/rtl
 SRAM_CLOCK_NETLIST ?= $(REV2_BUILD)/pnr/final.v
 SRAM_CLOCK_RUNS ?= $(BENCH_RUNS)
 SRAM_CLOCK_JOBS ?= 4
@@ -11,7 +12,7 @@ SRAM_CLOCK_MACROS := 24
 
 SRAM_CLOCK_SOURCES := rev2/sram_clock_check.sv
 SRAM_CLOCK_BIND := rev2/sram_clock_bind.sv
-SRAM_CLOCK_BENCH = $(addprefix $(REV2_SOURCE)/,$(BENCH_FILES))
+SRAM_CLOCK_BENCH = $(addprefix $(SRAM_CLOCK_SOURCE)/,$(BENCH_FILES))
 SRAM_CLOCK_RTL = $(SRAM_CLOCK_RTL_DIR)/ssc_pkg.sv \
   $(filter-out $(SRAM_CLOCK_RTL_DIR)/ssc_pkg.sv,$(sort $(wildcard $(SRAM_CLOCK_RTL_DIR)/*.sv)))
 
@@ -22,7 +23,7 @@ SRAM_CLOCK_CELLS_2STATE = $(foreach vt,R L SL,$(foreach group,AO INVBUF OA SIMPL
   $(REV2_BUILD)/checks/cells/two_state/SEQ_$(vt).v)
 
 SRAM_CLOCK_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
-  -I$(REV2_SOURCE)/tb -I$(SRAM_CLOCK_RTL_DIR) --top-module $(BENCH_TOP) -o sim -j $(SRAM_CLOCK_THREADS)
+  -I$(SRAM_CLOCK_SOURCE)/tb -I$(SRAM_CLOCK_RTL_DIR) --top-module $(BENCH_TOP) -o sim -j $(SRAM_CLOCK_THREADS)
 
 .PHONY: rev2-clock-check rev2-clock-check-4state rev2-clock-check-netlist-2state rev2-clock-check-netlist \
   rev2-clock-check-models
@@ -37,7 +38,7 @@ define sram_clock_inputs
 	done
 endef
 
-# Run the bench runs, SRAM_CLOCK_JOBS at a time, in revision 2's source copy,
+# Run the bench runs, SRAM_CLOCK_JOBS at a time, in the bench's source copy,
 # because the bench reads its cases by relative path. A run that times out
 # exits 124 and fails. Arguments: folder, simulator command, start state
 # options of reset_all.
@@ -48,7 +49,7 @@ define sram_clock_runs
 	  while [ $$(jobs -rp | wc -l) -ge $(SRAM_CLOCK_JOBS) ]; do wait -n; done; \
 	  case $$run in reset_all) extra="$(BENCH_ARGS_reset_all) $(3)";; *) extra="";; esac; \
 	  echo "sram clock check: starting $$run"; rm -f $$folder/$$run.log $$folder/$$run.code; \
-	  ( cd $(REV2_SOURCE) && timeout $(SRAM_CLOCK_TIMEOUT) $(2) +test=$$run $$extra +period_ns=$(BENCH_PERIOD_NS) > $$folder/$$run.log 2>&1; \
+	  ( cd $(SRAM_CLOCK_SOURCE) && timeout $(SRAM_CLOCK_TIMEOUT) $(2) +test=$$run $$extra +period_ns=$(BENCH_PERIOD_NS) > $$folder/$$run.log 2>&1; \
 	    echo $$? > $$folder/$$run.code ) & \
 	done; wait
 	@$(call sram_clock_summary,$(1))
@@ -88,7 +89,7 @@ endef
 # RTL in Verilator
 $(SRAM_CLOCK_DIR)/rtl/files.f: $(SRAM_CLOCK_RTL) $(SRAM_CLOCK_BENCH) $(SRAM_CLOCK_SOURCES) $(SRAM_CLOCK_BIND) | rev2-clock-check-models
 	@mkdir -p $(dir $@)
-	@printf '%s\n' $(SRAM_CLOCK_RTL) $(REV2_SOURCE)/tb/models/kit_cells.sv $(SRAM_CLOCK_MODELS) $(SRAM_CLOCK_BENCH) \
+	@printf '%s\n' $(SRAM_CLOCK_RTL) $(SRAM_CLOCK_SOURCE)/tb/models/kit_cells.sv $(SRAM_CLOCK_MODELS) $(SRAM_CLOCK_BENCH) \
 	  $(SRAM_CLOCK_SOURCES) $(SRAM_CLOCK_BIND) > $@
 
 $(SRAM_CLOCK_DIR)/rtl/verilator/sim: $(SRAM_CLOCK_DIR)/rtl/files.f
@@ -107,7 +108,7 @@ rev2-clock-check-4state:
 	@$(MAKE) --no-print-directory $(SRAM_CLOCK_DIR)/rtl/files.f
 	@mkdir -p $(SRAM_CLOCK_DIR)/rtl_4state
 	@sed 's|^\([^/]\)|$(CURDIR)/\1|' $(SRAM_CLOCK_DIR)/rtl/files.f > $(SRAM_CLOCK_DIR)/rtl_4state/files.f
-	$(call sram_clock_runs,$(SRAM_CLOCK_DIR)/rtl_4state,poppy sim -f $$folder/files.f -I$(CURDIR)/$(REV2_SOURCE)/tb \
+	$(call sram_clock_runs,$(SRAM_CLOCK_DIR)/rtl_4state,poppy sim -f $$folder/files.f -I$(CURDIR)/$(SRAM_CLOCK_SOURCE)/tb \
 	  -I$(CURDIR)/$(SRAM_CLOCK_RTL_DIR) --top $(BENCH_TOP) --seed 1 --threads 1,$(BENCH_POPPY_START_reset_all))
 
 # Final netlist in Verilator, with one check for each macro bound into the
@@ -148,5 +149,5 @@ rev2-clock-check-netlist:
 	@$(MAKE) --no-print-directory $(SRAM_CLOCK_DIR)/netlist/files.f
 	@mkdir -p $(SRAM_CLOCK_DIR)/netlist_4state
 	@sed 's|^\([^/]\)|$(CURDIR)/\1|' $(SRAM_CLOCK_DIR)/netlist/files.f > $(SRAM_CLOCK_DIR)/netlist_4state/files.f
-	$(call sram_clock_runs,$(SRAM_CLOCK_DIR)/netlist_4state,poppy sim -f $$folder/files.f -I$(CURDIR)/$(REV2_SOURCE)/tb \
+	$(call sram_clock_runs,$(SRAM_CLOCK_DIR)/netlist_4state,poppy sim -f $$folder/files.f -I$(CURDIR)/$(SRAM_CLOCK_SOURCE)/tb \
 	  -nospecify --top $(BENCH_TOP) --seed 1 --threads 1,$(BENCH_POPPY_START_reset_all))
