@@ -29,24 +29,27 @@ SIM_MODELS := tb/models/kit_cells.sv $(MODEL_FILES)
 lint: models
 	verilator --lint-only -Wall -Wno-fatal -Irtl $(RTL_FILES) $(SIM_MODELS) --top-module $(TOP)
 
-# Sign-off of the five releases: 1.0 built to GDS, 1.1 built as an ECO on
-# it, 1.2 as a power recovery on 1.1, 2.0 (revision 2) and 3.0 (the
-# 1.5625 GHz grade) laid out anew from their RTL, each with its hand-off
-# views, its whole sign-off run and every own check on its layout. The
-# releases run SIGNOFF_PARALLEL at a time, each step runs even after a
-# failure, and the target fails unless all of them pass and every verdict is
-# PASS.
+# Sign-off of the delivered release, 3.1, laid out anew from its RTL, with
+# its hand-off views, its whole sign-off run and every own check on its
+# layout. The targets of the earlier releases stay: 1.0 built to GDS, 1.1
+# built as an ECO on it, 1.2 as a power recovery on 1.1, 2.0 (revision 2)
+# and 3.0 (the 1.5625 GHz grade) laid out anew from their RTL. The releases
+# in SIGNOFF_RELEASES run SIGNOFF_PARALLEL at a time, each step runs even
+# after a failure, and the target fails unless all of them pass and every
+# verdict is PASS.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 SIGNOFF_ECO_OUT ?= $(BUILD)/signoff/full_eco1
 SIGNOFF_ECO2_OUT ?= $(BUILD)/signoff/full_eco2
 SIGNOFF_REV2_OUT ?= $(BUILD)/signoff/full_rev2
 SIGNOFF_GRADE_OUT ?= $(BUILD)/signoff/full_100g
+SIGNOFF_REL31_OUT ?= $(BUILD)/signoff/full_rel31
 SIGNOFF_RESULTS := $(BUILD)/signoff/results
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-report utilization slvt-share check-floorplan check-scan scan-shift xcheck equiv
-SIGNOFF_RELEASES := 1.0 1.1 1.2 2.0 3.0
+SIGNOFF_RELEASES ?= 3.1
+SIGNOFF_ALL_RELEASES := 1.0 1.1 1.2 2.0 3.0 3.1
 
 # Own checks on the ECO layouts, which have no placement stage of their own:
 # the changed database stands for the placed one. Both are proved against
@@ -60,6 +63,8 @@ REV2_CHECK_ARGS = BUILD=$(BUILD)/rev2 RTL_DIR=$(BUILD)/rev2/src/rtl
 REV2_OWN_CHECKS := rev2-clock-check rev2-clock-check-netlist rev2-clock-check-netlist-2state
 GRADE_CHECK_ARGS = BUILD=$(BUILD)/100g RTL_DIR=$(BUILD)/100g/src/rtl SDC_DIR=$(BUILD)/100g/src/constraints
 GRADE_OWN_CHECKS := grade-lockstep grade-clock-check grade-clock-check-netlist grade-clock-check-netlist-2state
+REL31_CHECK_ARGS = BUILD=$(BUILD)/rel31 RTL_DIR=$(BUILD)/rel31/src/rtl SDC_DIR=$(BUILD)/rel31/src/constraints
+REL31_OWN_CHECKS := rel31-clock-check rel31-clock-check-netlist rel31-clock-check-netlist-2state
 
 # Run one step and add its line to the release's results. Arguments: label,
 # step name, command.
@@ -86,7 +91,7 @@ define signoff_release
 	done
 endef
 
-.PHONY: $(addprefix signoff-,$(SIGNOFF_RELEASES))
+.PHONY: $(addprefix signoff-,$(SIGNOFF_ALL_RELEASES))
 
 signoff-1.0: gds
 	$(call signoff_release,1.0,handoff,signoff/$(TOP).toml,$(SIGNOFF_OUT),)
@@ -112,6 +117,13 @@ signoff-3.0: grade rev2
 	  $(call signoff_step,3.0,$$check,$(MAKE) --no-print-directory $$check); \
 	done
 
+# Release 3.1's frozen check reads release 3.0's final DEF
+signoff-3.1: rel31 grade
+	$(call signoff_release,3.1,rel31-handoff,signoff/$(TOP)_rel31.toml,$(SIGNOFF_REL31_OUT),$(REL31_CHECK_ARGS))
+	@for check in $(REL31_OWN_CHECKS); do \
+	  $(call signoff_step,3.1,$$check,$(MAKE) --no-print-directory $$check); \
+	done
+
 # Every release, then one line a step; a release without results fails
 signoff:
 	@mkdir -p $(SIGNOFF_RESULTS); rm -f $(addprefix $(SIGNOFF_RESULTS)/,$(addsuffix .txt,$(SIGNOFF_RELEASES)))
@@ -127,4 +139,5 @@ signoff:
 	exit $$status
 
 -include model/model.mk
+include rel31/layout.mk
 -include $(sort $(wildcard tools/*.mk))

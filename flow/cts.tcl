@@ -42,6 +42,11 @@ foreach iterm [trunk_taps] {
 lappend tree_nets bcn_clk apb_pclk
 set cts_options {}
 hook cts_options
+
+# Cap the sinks of a leaf cluster where the release sets it
+if {[info exists ::env(CTS_CLUSTER_SIZE)] && $::env(CTS_CLUSTER_SIZE) ne ""} {
+  lappend cts_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+}
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_cells {*}$cts_options
 estimate_parasitics -placement
 
