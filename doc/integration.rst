@@ -269,6 +269,42 @@ copies the LEF, both Liberty files and the clock-tree report into
 ``handoff/3.0/``, where the release 3.0 sign-off compares them with a fresh
 build.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with three repairs of its function, laid out
+again from its RTL at 640.0 ps (Finfoot-SSC plan, section Release 3.1). It
+takes release 3.0's place in the chip. For integration the following
+changed:
+
+- The slot grid takes an unlocked difference whole at the next slot cycle
+  247 even when the block locks before it, an RX lane finds every burst in
+  its search window, and it finds a preamble from the third word after the
+  previous burst's CRC word (Finfoot-SSC interface, sections Time of day and
+  RX). Nothing else at the ports changed.
+- The timing models, netlist, SPEF, GDS and clock-tree report come from
+  release 3.1's own layout (``handoff/3.1/``). Take the 3.1 Liberty files
+  with the 3.1 GDS.
+- Power, clock arrivals and the other figures of its layout are those of
+  its whole sign-off run (README, section Release 3.1).
+
+The clock, the registers and the ID (``8'h02``, as releases 2.0 and 3.0),
+the modes, the port budgets, the reset lengths, the outline, keep-out,
+ports, pin shapes and places, pin order and supply pins did not change. The
+whole sign-off of release 3.1 holds ports, pins, pin order and outline to
+release 3.0's final DEF in its ``frozen`` check. Software cannot tell
+release 3.1 from release 3.0 by the ID.
+
+The views of release 3.1 are built from its database by::
+
+    make rel31
+    make rel31-handoff
+
+which write them to ``build/rel31/handoff/``. ``make rel31-handoff-release``
+copies the LEF, both Liberty files and the clock-tree report into
+``handoff/3.1/``, where the release 3.1 sign-off compares them with a fresh
+build.
+
 Outline and keep-out
 --------------------
 

@@ -31,7 +31,7 @@ Clocks and resets
 Port            Dir Edge    Description
 =============== === ======= ========================================================
 ``core_clk``    in  north   Core clock, 1.40625 GHz (711.111 ps), from the PLL.
-                            1.5625 GHz (640.0 ps) in release 3.0.
+                            1.5625 GHz (640.0 ps) in releases 3.0 and 3.1.
 ``core_rst_n``  in  west    Core reset, active low, asynchronous assertion.
 ``bcn_clk``     in  west    Beacon clock, 312.5 MHz, from the timing channel CDR.
 ``bcn_rst_n``   in  west    Beacon reset, active low, asynchronous assertion.
@@ -43,6 +43,11 @@ The three clocks are asynchronous to each other. Release 3.0, the 1.5625 GHz
 speed grade, behaves at every port cycle for cycle as release 2.0, so every
 rule in this guide that counts ``core_clk`` cycles holds for it as written.
 Where a figure is also given in ns, release 3.0's is given beside it.
+Release 3.1 is release 3.0 with the rules of Time of day for an unlocked
+difference and of RX for the search as given here. Up to release 3.0, a
+difference left when the block locks before slot cycle 247 is taken only in
+locked steps, an RX lane finds one burst in a window, and a preamble that
+starts fewer than 7 words after the previous CRC word is missed.
 
 Every output of the core domain changes only just after a rising edge of
 ``core_clk``, and every APB output just after a rising edge of ``apb_pclk``,
@@ -129,9 +134,13 @@ Stream handshakes
 ~~~~~~~~~~~~~~~~~
 
 Every stream follows the valid and ready rule: a word moves at a rising edge of
-``core_clk`` where both are high. Valid never waits for ready. While a domain's
-reset input is low, every ready and valid output of that domain is low in the
-same cycle, so no port accepts a transfer.
+``core_clk`` where both are high. Valid never waits for ready. Once a valid
+output is high, it stays high and its word stays unchanged until the word
+moves. The SerDes TX stream is the exception: ``sd_tx_ready`` must be high on
+every word with ``sd_tx_valid``, and a refused word aborts the burst (see TX
+lane framer). While a domain's reset input is low, every ready and valid
+output of that domain is low in the same cycle, so no port accepts a
+transfer.
 
 Slot grid
 ---------
@@ -170,8 +179,8 @@ reserve       ``R`` (4)        Unused. Absorbs a slot shortened by a correction.
 
 At the defaults, ``G + L + P + 2 + 1 + 1 + R`` is 29 words, so a slot carries
 up to 227 payload words. You must keep
-``G + L + P + 4 + R + PAYLOAD_MAX`` at or below 256 when you change FRAME or
-SERVO.CLAMP, and ``L`` at 1 or more.
+``G + L + P + 4 + R + PAYLOAD_MAX`` at or below 256 and ``2*G + L + 2`` at or
+below 255 when you change FRAME or SERVO.CLAMP, and ``L`` at 1 or more.
 
 Header 0:
 
@@ -193,7 +202,8 @@ Header 1 holds the launch grid time: the sender's grid time of slot cycle
 The CRC-32 is that of IEEE 802.3 (polynomial ``04C11DB7``, reflected, initial
 value and final XOR ``FFFFFFFF``), taken over the bytes of each word from byte
 0 (bits [7:0]) to byte 7, so its check value over the ASCII bytes
-``123456789`` is ``CBF43926``.
+``123456789`` is ``CBF43926``. A CRC word whose upper 32 bits are not zero
+counts as a bad CRC.
 
 TX: skew and advance
 ~~~~~~~~~~~~~~~~~~~~
@@ -212,9 +222,9 @@ RX: arrival offset and stored values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 An RX lane searches its input for the preamble at every bit offset, from slot
-cycle 0 of an RX slot (or from the end of the previous burst, if later) up to
-slot cycle ``2*G + L + 2``. Words that the SerDes offers with
-``sd_rx_valid`` low count as zero words. The preamble that starts at stream
+cycle 0 of an RX slot up to a preamble that starts in slot cycle
+``2*G + L + 1``, and finds every burst in that window. Words that the SerDes
+offers with ``sd_rx_valid`` low count as zero words. The preamble that starts at stream
 position ``p`` has the arrival offset ``a = p - 64*(G+L)`` bits. From the
 first preamble word, the lane counts ``P`` preamble words, the two header
 words, ``N`` payload words and the CRC word.
@@ -226,11 +236,12 @@ writes the source's table entry:
   with a clamp counted in RX_STATUS.SKEW_CLAMPS;
 - the advance to the source, which is header 0's returned skew, as sent;
 - the link latency, the local grid time of the slot cycle that holds the
-  first preamble bit less header 1.
+  first preamble bit less header 1, of which LATENCY holds the low 32 bits.
 
-The lane writes the entry only if ``tod_locked`` was high from the slot
-cycle where the preamble was found to the CRC check; otherwise the entry keeps
-its old value. A burst with a payload length of 0 or above PAYLOAD_MAX, a bad
+The lane writes the entry only if ``tod_locked`` was high from the fourth
+cycle after the word that holds the first preamble bit was on ``sd_rx_data``
+to the eighth cycle after the CRC word was; otherwise the entry keeps its old
+value. A burst with a payload length of 0 or above PAYLOAD_MAX, a bad
 CRC-32, or another destination is discarded whole and its buffer is freed. No
 word of it reaches the host. The checks are made in that order, and the first
 that fails decides the counter: RX_ERRORS.CRC_ERRORS for a bad length or CRC,
@@ -242,11 +253,15 @@ sender's advance: once the advance equals the path's skew, the latency falls
 by about ``s/64`` cycles.
 
 A word counts as received only when ``sd_rx_valid`` and ``sd_rx_ready`` are
-both high. After a burst, the search starts again once the burst's result is
-decided, so a preamble that starts fewer than 7 words after the previous
-burst's CRC word is missed. At one burst per slot this never happens. Each
-lane holds one table write in service and one waiting; a third that falls due
-meanwhile is lost, which needs three checked bursts within about 265 cycles.
+both high. After a burst, the lane finds a preamble whose first bit lies in
+the third word after the burst's CRC word or later, and misses one that
+starts in the first or second word after it. A bad length is decided at
+header 0, and the lane then finds a preamble whose first bit lies in the
+fifth word after header 0 or later. At one burst per slot, with every burst
+no later than its nominal place and at most ``G`` words early, consecutive
+bursts are at least ``L + 2`` words apart, so none is missed. Each lane holds one table write in service and one
+waiting; a third that falls due meanwhile is lost, which needs three checked
+bursts within about 265 cycles.
 
 Because the sender's header returns the skew that it measured from you, and
 you store it as your advance to that sender, both directions of a link settle
@@ -272,7 +287,8 @@ nothing and the burst waits for the next TX slot. Bursts leave in the order in
 which the host wrote them. The buffer is freed after its last payload word is
 read. A first word counts as written at slot cycle 0 if it moved at the edge
 that starts slot cycle 255 of the slot before, and a burst counts as complete
-if its last word moved by the edge that starts slot cycle 247. The table entry
+if its last word moved by the edge that starts slot cycle 247, or slot cycle
+``247 - d`` in a slot that a locked step shortens by ``d`` cycles. The table entry
 must arrive at least 4 cycles before slot cycle 248, or the slot carries
 nothing. TX_ERRORS.SKEW_CLAMPS counts once for each burst started with a
 clamped advance. TX_STATUS.SENT counts a burst when its last word leaves with
@@ -288,8 +304,11 @@ RX lane
 -------
 
 ``sd_rx_ready`` is high while the lane is open. The lane takes a burst into a
-free buffer. If both buffers are in use when a preamble is found, it drops the
-whole burst and counts RX_ERRORS.DROPPED. A burst with a good CRC-32 is
+free buffer. If both buffers are in use when a preamble is found, or when the
+previous burst's result is decided if that comes later, it drops the whole
+burst and counts RX_ERRORS.DROPPED. A buffer is in use until the lane has read
+its burst's last word out for the host, up to 5 words before the host takes
+it. A burst with a good CRC-32 is
 released to the host. Released bursts are read out on ``host_rx_*`` in the
 order of arrival, one at a time, each with the source peer on
 ``host_rx_peer`` and ``host_rx_last`` on its last word. The host may hold
@@ -381,21 +400,37 @@ Time of day
 ``tod_time`` counts core cycles and moves by one each cycle. A correction
 ``c`` from the servo makes ``tod_time`` move by ``1 + c`` in one cycle.
 
-The grid time follows ``tod_time`` in steps taken at slot cycle 247, so no
-slot event is skipped or repeated. A locked step that shortens a slot is
-planned at slot cycle 248 of the slot before, so a correction that arrives
-later waits one slot. An unlocked difference is taken whole, modulo
-``2**64``, at slot cycle 247: the slot number jumps and that slot is
-lengthened by 0 to 255 cycles. During the core reset ``tod_time`` and the grid
-time are 0 and ``tod_slot_strobe`` is high, so the first cycle after the reset
-is slot cycle 0. Each slot, while ``tod_locked`` is high,
-the grid takes at most SERVO.CLAMP cycles of the difference, and the rest in
-later slots; the slot is longer or shorter by the step. The reserve ``R`` at
-the slot's end is SERVO.CLAMP words, so a slot shortened by a locked step never
-makes two bursts overlap on the line. While
-``tod_locked`` is low, it takes the whole difference at once. Slot events
-(``tod_slot_strobe``, calendars, buffer swaps, the TX pipeline start at slot
-cycle 248 and the RX search) follow the grid time, not ``tod_time``.
+The grid time follows ``tod_time`` in steps taken at slot cycle 247. While
+``tod_locked`` is high, the grid takes the difference in locked steps of at
+most SERVO.CLAMP cycles a slot, and the rest in later slots. How many cycles
+a slot takes, from 0 to SERVO.CLAMP, is free. A locked step that shortens a
+slot by ``d`` cycles is planned at slot cycle 248 of the slot before, so a
+correction that arrives later waits one slot, and it jumps from slot cycle
+``247 - d`` to 248. A planned shortening is taken even if the block unlocks
+before it, and the unlocked difference then waits for the next slot cycle
+247. A locked lengthening holds slot cycle 247 while the difference is
+negative, for at most SERVO.CLAMP cycles. The reserve ``R`` at the slot's end
+is SERVO.CLAMP words, so a slot shortened by a locked step never makes two
+bursts overlap on the line.
+
+A correction that ``tod_time`` shows while ``tod_locked`` is low leaves an
+unlocked difference. A beacon that changes ``tod_locked`` changes it one cycle
+before ``tod_time`` shows its correction, so the correction of the beacon that
+unlocks the block is unlocked and that of the beacon that locks it is not.
+The grid takes the whole difference, modulo ``2**64``, at the next slot cycle
+247, even if the block has locked since: the slot number jumps and that slot
+is lengthened by 0 to 255 cycles. A correction that ``tod_time`` shows by slot
+cycle 246 is taken at that slot's cycle 247, and a later one at the next
+slot's. Until then the grid
+plans no locked shortening and holds no locked lengthening, but a shortening
+planned before takes its slot. While ``tod_locked`` is low at slot cycle 247,
+the grid takes the whole difference in the same way.
+
+During the core reset ``tod_time`` and the grid time are 0 and
+``tod_slot_strobe`` is high, so the first cycle after the reset is slot
+cycle 0. Slot events (``tod_slot_strobe``, calendars, buffer swaps, the TX
+pipeline start at slot cycle 248 and the RX search) follow the grid time, not
+``tod_time``.
 
 Servo
 ~~~~~
@@ -432,7 +467,7 @@ Entry   Content
 ======= ====================================================================
 PHASE   ``[15:0]`` skew measured from the peer, ``[31:16]`` advance to the
         peer, both in bits and signed.
-LATENCY Link latency from the peer, in core cycles, signed.
+LATENCY Link latency from the peer, in core cycles, signed, low 32 bits.
 ======= ====================================================================
 
 After a core reset the block clears every entry to zero, which takes 256
@@ -482,7 +517,14 @@ bits, saturate, and are cleared by the core reset only. A calendar entry takes
 effect for the next slot if it is written before slot cycle 253; one written
 in slot cycles 253 to 255 may take effect a schedule cycle later. STATUS bits
 [11:8] show each lane gate's enable. GATE_HOLD bits ``[31:LANES]`` and STATUS
-bits ``[11:8+LANES]`` read 0, and writes to them are ignored.
+bits ``[11:8+LANES]`` read 0, and writes to them are ignored. So do the bits
+of every read-write register that the table does not list. A CALENDAR read
+returns the value last written. To a lane whose gate is closed, write an
+entry two slots ahead. An entry written in the slot before takes the lane's
+words from slot cycle 2 of its slot. A write to CONTROL, SERVO, LOCK or
+LATENCY_COMP reaches the lanes and the servo a few cycles after it reaches
+the core, so you must not change one while a burst or beacon that uses it is
+in flight.
 
 =========================== ============= ====== ===========================================
 Address                     Name          Access Fields (reset value)
