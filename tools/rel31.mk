@@ -22,8 +22,10 @@ rel31-source: grade-source
 rel31-test: rel31-source
 	$(MAKE) --no-print-directory -C $(REL31_SOURCE) BUILD=build BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) test
 
-# The flow from synthesis through detailed routing and its repair rounds
+# The flow from synthesis through detailed routing and its repair rounds,
+# with the release's layout settings
 rel31-route: rel31-source
+	@test -n "$(REL31_CLUSTER_SIZE)" || { echo "rel31: REL31_CLUSTER_SIZE is not set (rel31/layout.mk)"; exit 1; }
 	$(REL31_MAKE) repair
 
 # Then the threshold recovery, repair rounds, fill and GDS
