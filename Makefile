@@ -139,5 +139,5 @@ signoff:
 	exit $$status
 
 -include model/model.mk
-include rel31/layout.mk
+-include rel31/layout.mk
 -include $(sort $(wildcard tools/*.mk))
