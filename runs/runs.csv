@@ -43,3 +43,11 @@ grade-finish,finish,265 x 166,13.4,0.0,10.2,0,0,26306,62.4,,2.8,Speed grade layo
 grade-signoff,signoff,265 x 166,14.9,0.0,10.2,0,0,,61.2,66010,2.8,Speed grade layout
 grade-release,signoff,265 x 166,14.9,0.0,10.2,0,0,,61.2,66010,2.8,Release 3.0 sign-off
 grade-release-42b88d5,signoff,265 x 166,14.9,0.0,10.2,0,0,,61.2,66010,2.8,Release 3.0 sign-off
+rel31-synth,synthesis,,,,,,,,,67190,,Release 3.1
+rel31-first-tree,cts,265 x 166,-12.2,-28.8,23.9,,,,,,,Release 3.1
+rel31-first-route,routing,265 x 166,-4.1,-18.7,21.5,0,0,,,,,Release 3.1
+rel31-first-finish,finish,265 x 166,3.2,0.0,10.5,0,0,26467,62.8,,,Release 3.1
+rel31-tree,cts,265 x 166,-21.9,-55.3,21.0,,,,,,,Release 3.1
+rel31-diameter-trial-route,routing,265 x 166,-13.5,-178.1,19.2,,,,,,,Release 3.1
+rel31-route,routing,265 x 166,16.4,0.0,21.9,0,0,,,,,Release 3.1
+rel31-finish,finish,265 x 166,16.4,0.0,9.9,0,0,26436,62.7,,2.9,Release 3.1
