@@ -51,3 +51,4 @@ rel31-tree,cts,265 x 166,-21.9,-55.3,21.0,,,,,,,Release 3.1
 rel31-diameter-trial-route,routing,265 x 166,-13.5,-178.1,19.2,,,,,,,Release 3.1
 rel31-route,routing,265 x 166,16.4,0.0,21.9,0,0,,,,,Release 3.1
 rel31-finish,finish,265 x 166,16.4,0.0,9.9,0,0,26436,62.7,,2.9,Release 3.1
+rel31-signoff,signoff,265 x 166,17.4,0.0,10.1,0,0,,,67166,2.9,Release 3.1

@@ -59,6 +59,21 @@ finfoot_ssc_eco2,setup_slack_ns,0.010313
 finfoot_ssc_eco2,synth_cells,64101
 finfoot_ssc_eco2,timed_endpoints,68170
 finfoot_ssc_eco2,wire_length_um,630250
+finfoot_ssc_rel31,bench_payload_words_per_slot,227
+finfoot_ssc_rel31,bench_servo_latency_cycles,7
+finfoot_ssc_rel31,cell_area_um2,12090.4
+finfoot_ssc_rel31,core_area_um2,43002.3
+finfoot_ssc_rel31,die_area_um2,43990
+finfoot_ssc_rel31,excepted_endpoints,10342
+finfoot_ssc_rel31,exceptions,32
+finfoot_ssc_rel31,hold_slack_ns,0.010118
+finfoot_ssc_rel31,max_delays_ns,13.84
+finfoot_ssc_rel31,period_ns,0.64
+finfoot_ssc_rel31,power_mw,107.2
+finfoot_ssc_rel31,setup_slack_ns,0.017426
+finfoot_ssc_rel31,synth_cells,67166
+finfoot_ssc_rel31,timed_endpoints,70039
+finfoot_ssc_rel31,wire_length_um,603190
 finfoot_ssc_rev2,bench_payload_words_per_slot,227
 finfoot_ssc_rev2,bench_servo_latency_cycles,7
 finfoot_ssc_rev2,cell_area_um2,11713.1
