@@ -136,10 +136,11 @@ Stream handshakes
 Every stream follows the valid and ready rule: a word moves at a rising edge of
 ``core_clk`` where both are high. Valid never waits for ready. Once a valid
 output is high, it stays high and its word stays unchanged until the word
-moves. The SerDes TX stream is the exception: ``sd_tx_ready`` must be high on
-every word with ``sd_tx_valid``, and a refused word aborts the burst (see TX
-lane framer). While a domain's reset input is low, every ready and valid
-output of that domain is low in the same cycle, so no port accepts a
+moves. The host may lower ``host_tx_valid``, or change its word, before the
+word moves. The SerDes TX stream is the exception: ``sd_tx_ready`` must be
+high on every word with ``sd_tx_valid``, and a refused word aborts the burst
+(see TX lane framer). While a domain's reset input is low, every ready and
+valid output of that domain is low in the same cycle, so no port accepts a
 transfer.
 
 Slot grid
@@ -414,7 +415,7 @@ is SERVO.CLAMP words, so a slot shortened by a locked step never makes two
 bursts overlap on the line.
 
 A correction that ``tod_time`` shows while ``tod_locked`` is low leaves an
-unlocked difference. A beacon that changes ``tod_locked`` changes it one cycle
+unlocked difference. A beacon that changes ``tod_locked`` changes it two cycles
 before ``tod_time`` shows its correction, so the correction of the beacon that
 unlocks the block is unlocked and that of the beacon that locks it is not.
 The grid takes the whole difference, modulo ``2**64``, at the next slot cycle
