@@ -29,11 +29,11 @@ SIM_MODELS := tb/models/kit_cells.sv $(MODEL_FILES)
 lint: models
 	verilator --lint-only -Wall -Wno-fatal -Irtl $(RTL_FILES) $(SIM_MODELS) --top-module $(TOP)
 
-# Sign-off of the delivered release, 3.1, laid out anew from its RTL, with
+# Sign-off of the delivered release, 3.2, laid out anew from its RTL, with
 # its hand-off views, its whole sign-off run and every own check on its
 # layout. The targets of the earlier releases stay: 1.0 built to GDS, 1.1
-# built as an ECO on it, 1.2 as a power recovery on 1.1, 2.0 (revision 2)
-# and 3.0 (the 1.5625 GHz grade) laid out anew from their RTL. The releases
+# built as an ECO on it, 1.2 as a power recovery on 1.1, 2.0 (revision 2),
+# 3.0 (the 1.5625 GHz grade) and 3.1 laid out anew from their RTL. The releases
 # in SIGNOFF_RELEASES run SIGNOFF_PARALLEL at a time, each step runs even
 # after a failure, and the target fails unless all of them pass and every
 # verdict is PASS.
@@ -43,13 +43,14 @@ SIGNOFF_ECO2_OUT ?= $(BUILD)/signoff/full_eco2
 SIGNOFF_REV2_OUT ?= $(BUILD)/signoff/full_rev2
 SIGNOFF_GRADE_OUT ?= $(BUILD)/signoff/full_100g
 SIGNOFF_REL31_OUT ?= $(BUILD)/signoff/full_rel31
+SIGNOFF_REL32_OUT ?= $(BUILD)/signoff/full_rel32
 SIGNOFF_RESULTS := $(BUILD)/signoff/results
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_ARGS ?=
 OWN_CHECKS := clock-report utilization slvt-share check-floorplan check-scan scan-shift xcheck equiv
-SIGNOFF_RELEASES ?= 3.1
-SIGNOFF_ALL_RELEASES := 1.0 1.1 1.2 2.0 3.0 3.1
+SIGNOFF_RELEASES ?= 3.2
+SIGNOFF_ALL_RELEASES := 1.0 1.1 1.2 2.0 3.0 3.1 3.2
 
 # Own checks on the ECO layouts, which have no placement stage of their own:
 # the changed database stands for the placed one. Both are proved against
@@ -65,6 +66,8 @@ GRADE_CHECK_ARGS = BUILD=$(BUILD)/100g RTL_DIR=$(BUILD)/100g/src/rtl SDC_DIR=$(B
 GRADE_OWN_CHECKS := grade-lockstep grade-clock-check grade-clock-check-netlist grade-clock-check-netlist-2state
 REL31_CHECK_ARGS = BUILD=$(BUILD)/rel31 RTL_DIR=$(BUILD)/rel31/src/rtl SDC_DIR=$(BUILD)/rel31/src/constraints
 REL31_OWN_CHECKS := rel31-clock-check rel31-clock-check-netlist rel31-clock-check-netlist-2state
+REL32_CHECK_ARGS = BUILD=$(BUILD)/rel32 RTL_DIR=$(BUILD)/rel32/src/rtl SDC_DIR=$(BUILD)/rel32/src/constraints
+REL32_OWN_CHECKS := rel32-clock-check rel32-clock-check-netlist rel32-clock-check-netlist-2state
 
 # Run one step and add its line to the release's results. Arguments: label,
 # step name, command.
@@ -124,6 +127,13 @@ signoff-3.1: rel31 grade
 	  $(call signoff_step,3.1,$$check,$(MAKE) --no-print-directory $$check); \
 	done
 
+# Release 3.2's frozen check reads release 3.1's final DEF
+signoff-3.2: rel32 rel31
+	$(call signoff_release,3.2,rel32-handoff,signoff/$(TOP)_rel32.toml,$(SIGNOFF_REL32_OUT),$(REL32_CHECK_ARGS))
+	@for check in $(REL32_OWN_CHECKS); do \
+	  $(call signoff_step,3.2,$$check,$(MAKE) --no-print-directory $$check); \
+	done
+
 # Every release, then one line a step; a release without results fails
 signoff:
 	@mkdir -p $(SIGNOFF_RESULTS); rm -f $(addprefix $(SIGNOFF_RESULTS)/,$(addsuffix .txt,$(SIGNOFF_RELEASES)))
@@ -140,4 +150,5 @@ signoff:
 
 -include model/model.mk
 -include rel31/layout.mk
+-include rel32/layout.mk
 -include $(sort $(wildcard tools/*.mk))
