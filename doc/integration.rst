@@ -305,6 +305,40 @@ copies the LEF, both Liberty files and the clock-tree report into
 ``handoff/3.1/``, where the release 3.1 sign-off compares them with a fresh
 build.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with one mend of its function, laid out again
+from its RTL at 640.0 ps (Finfoot-SSC plan, section Release 3.2). It takes
+release 3.1's place in the chip. For integration the following changed:
+
+- A beacon with an error of 0 received while ``tod_locked`` is low leaves
+  no unlocked difference, so a lock that follows it takes the next
+  difference in locked steps and skips no slot (Finfoot-SSC interface,
+  section Time of day). Nothing else at the ports changed.
+- The timing models, netlist, SPEF, GDS and clock-tree report come from
+  release 3.2's own layout (``handoff/3.2/``). Take the 3.2 Liberty files
+  with the 3.2 GDS.
+- Power, clock arrivals and the other figures of its layout are those of
+  its whole sign-off run (README, section Release 3.2).
+
+The clock, the registers and the ID (``8'h02``), the modes, the port
+budgets, the reset lengths, the outline, keep-out, ports, pin shapes and
+places, pin order and supply pins did not change. The whole sign-off of
+release 3.2 holds ports, pins, pin order and outline to release 3.1's final
+DEF in its ``frozen`` check. Software cannot tell release 3.2 from releases
+3.0 and 3.1 by the ID.
+
+The views of release 3.2 are built from its database by::
+
+    make rel32
+    make rel32-handoff
+
+which write them to ``build/rel32/handoff/``. ``make rel32-handoff-release``
+copies the LEF, both Liberty files and the clock-tree report into
+``handoff/3.2/``, where the release 3.2 sign-off compares them with a fresh
+build.
+
 Outline and keep-out
 --------------------
 

@@ -31,7 +31,7 @@ Clocks and resets
 Port            Dir Edge    Description
 =============== === ======= ========================================================
 ``core_clk``    in  north   Core clock, 1.40625 GHz (711.111 ps), from the PLL.
-                            1.5625 GHz (640.0 ps) in releases 3.0 and 3.1.
+                            1.5625 GHz (640.0 ps) in releases 3.0 to 3.2.
 ``core_rst_n``  in  west    Core reset, active low, asynchronous assertion.
 ``bcn_clk``     in  west    Beacon clock, 312.5 MHz, from the timing channel CDR.
 ``bcn_rst_n``   in  west    Beacon reset, active low, asynchronous assertion.
@@ -47,7 +47,11 @@ Release 3.1 is release 3.0 with the rules of Time of day for an unlocked
 difference and of RX for the search as given here. Up to release 3.0, a
 difference left when the block locks before slot cycle 247 is taken only in
 locked steps, an RX lane finds one burst in a window, and a preamble that
-starts fewer than 7 words after the previous CRC word is missed.
+starts fewer than 7 words after the previous CRC word is missed. Release
+3.2 is release 3.1 in which a beacon with an error of 0 leaves no unlocked
+difference, as Time of day gives. In release 3.1 such a beacon, received
+while ``tod_locked`` is low, makes the next slot cycle 247 take the whole
+difference even after a lock, so a slot can be skipped while locked.
 
 Every output of the core domain changes only just after a rising edge of
 ``core_clk``, and every APB output just after a rising edge of ``apb_pclk``,
@@ -415,7 +419,8 @@ is SERVO.CLAMP words, so a slot shortened by a locked step never makes two
 bursts overlap on the line.
 
 A correction that ``tod_time`` shows while ``tod_locked`` is low leaves an
-unlocked difference. A beacon that changes ``tod_locked`` changes it two cycles
+unlocked difference. A beacon whose error is 0 shows no correction, so it
+leaves none. A beacon that changes ``tod_locked`` changes it two cycles
 before ``tod_time`` shows its correction, so the correction of the beacon that
 unlocks the block is unlocked and that of the beacon that locks it is not.
 The grid takes the whole difference, modulo ``2**64``, at the next slot cycle
