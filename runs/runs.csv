@@ -52,3 +52,7 @@ rel31-diameter-trial-route,routing,265 x 166,-13.5,-178.1,19.2,,,,,,,Release 3.1
 rel31-route,routing,265 x 166,16.4,0.0,21.9,0,0,,,,,Release 3.1
 rel31-finish,finish,265 x 166,16.4,0.0,9.9,0,0,26436,62.7,,2.9,Release 3.1
 rel31-signoff,signoff,265 x 166,17.4,0.0,10.1,0,0,,,67166,2.9,Release 3.1
+rel32-tree,cts,265 x 166,-2.1,-2.1,25.1,,,,,,,Release 3.2
+rel32-route,routing,265 x 166,7.3,0.0,23.3,0,0,,,,,Release 3.2
+rel32-finish,finish,265 x 166,14.9,0.0,10.5,0,0,26472,62.8,,2.7,Release 3.2
+rel32-signoff,signoff,265 x 166,13.7,0.0,10.4,0,0,,,67064,2.7,Release 3.2

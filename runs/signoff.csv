@@ -74,6 +74,21 @@ finfoot_ssc_rel31,setup_slack_ns,0.017426
 finfoot_ssc_rel31,synth_cells,67166
 finfoot_ssc_rel31,timed_endpoints,70039
 finfoot_ssc_rel31,wire_length_um,603190
+finfoot_ssc_rel32,bench_payload_words_per_slot,227
+finfoot_ssc_rel32,bench_servo_latency_cycles,7
+finfoot_ssc_rel32,cell_area_um2,12127.9
+finfoot_ssc_rel32,core_area_um2,43002.3
+finfoot_ssc_rel32,die_area_um2,43990
+finfoot_ssc_rel32,excepted_endpoints,10344
+finfoot_ssc_rel32,exceptions,32
+finfoot_ssc_rel32,hold_slack_ns,0.010449
+finfoot_ssc_rel32,max_delays_ns,13.84
+finfoot_ssc_rel32,period_ns,0.64
+finfoot_ssc_rel32,power_mw,107.61
+finfoot_ssc_rel32,setup_slack_ns,0.013709
+finfoot_ssc_rel32,synth_cells,67064
+finfoot_ssc_rel32,timed_endpoints,70044
+finfoot_ssc_rel32,wire_length_um,602889
 finfoot_ssc_rev2,bench_payload_words_per_slot,227
 finfoot_ssc_rev2,bench_servo_latency_cycles,7
 finfoot_ssc_rev2,cell_area_um2,11713.1
