@@ -292,13 +292,15 @@ nothing and the burst waits for the next TX slot. Bursts leave in the order in
 which the host wrote them. The buffer is freed after its last payload word is
 read. A first word counts as written at slot cycle 0 if it moved at the edge
 that starts slot cycle 255 of the slot before, and a burst counts as complete
-if its last word moved by the edge that starts slot cycle 247, or slot cycle
-``247 - d`` in a slot that a locked step shortens by ``d`` cycles. The table entry
-must arrive at least 4 cycles before slot cycle 248, or the slot carries
-nothing. TX_ERRORS.SKEW_CLAMPS counts once for each burst started with a
-clamped advance. TX_STATUS.SENT counts a burst when its last word leaves with
-``sd_tx_ready`` high. A change of FRAME reaches the lanes 2 to 3 cycles later,
-so you must not change it while bursts are scheduled.
+if its last word moved by the edge that starts the last cycle before slot
+cycle 248: slot cycle 247, slot cycle ``247 - d`` in a slot that a locked step
+shortens by ``d`` cycles, or the last of the cycles that hold slot cycle 247 in
+a slot that a step lengthens. The table entry must arrive at least 4 cycles
+before slot cycle 248, or the slot carries nothing. TX_ERRORS.SKEW_CLAMPS
+counts once for each burst started with a clamped advance. TX_STATUS.SENT
+counts a burst when its last word leaves with ``sd_tx_ready`` high. A change
+of FRAME reaches the lanes 2 to 3 cycles later, so you must not change it
+while bursts are scheduled.
 
 ``sd_tx_ready`` must be high on every word with ``sd_tx_valid``. If it is low
 on such a word, the lane aborts the burst: ``sd_tx_valid`` stays low from the
